@@ -96,9 +96,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Global routing may end with a few overflowing cells, which detailed routing clears. The first full
 # pass ended with an overflow of 37 in the in-flight banks' pin channels, where the bank read buses
-# meet the ft_out wires on their way to the south edge. Detailed routing stops after 30 rounds, so
-# that a stubborn spot ends as markers rather than hours of repair.
-export DETAILED_ROUTE_END_ITERATION = 30
+# meet the ft_out wires on their way to the south edge. Detailed routing stops after eight rounds
+# (0 to 7), so that a stubborn spot ends as markers rather than hours of repair: in the second full
+# pass (14 threads) rounds 5 to 7 held at 56, 49 and 49 violations, and the stubborn-tiles round 8
+# grew past the machine's 47 GB and was stopped by the kernel.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # No repair at global route: in the first full pass the incremental reroute after repair_design ran
 # for over 35 minutes in the congested pin channels without finishing. Hold is repaired after the tree.
