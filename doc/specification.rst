@@ -883,13 +883,23 @@ strap of its net that it crosses, with four cuts a level at a cut pitch of
 82 nm apart. The macros' M4 supply pins are stacked up to the M9 straps that
 cross them in the same way.
 
-M8 carries no straps, which departs from the plan's M8 and M9 straps.
-pdngen builds no rail stack through an M8 strap, so every rail beneath one,
-of either net, is left with no way up and the grid stops with PDN-0179.
-This was tried with 1.2 um pairs every 10.8 um across the core and with
-0.28 um straps over rails of their own net, with and without an M2 to M8
-connection. The M9 straps therefore meet only through the rails and at the
-bumps, and the drop depends on how many straps a bump reaches.
+pdngen builds no M8 straps: it makes no rail stack through an M8 strap, so
+every rail beneath one, of either net, is left with no way up and the grid
+stops with PDN-0179. This was tried with 1.2 um pairs every 10.8 um across
+the core and with 0.28 um straps over rails of their own net, with and
+without an M2 to M8 connection. The horizontal M8 straps are therefore drawn
+after pdngen (flow/pdn_m8.tcl): 0.36 um wide, each over a rail of its own
+net across the core, VDD and VSS alternating every 1.35 um (M8_STRAP_PITCH
+of 2.7 um a net). A strap joins every M9 strap of its net through the M8 pad
+of the rail's stack beneath it. The other net's rails, 0.27 um either side,
+keep their stacks, whose M8 pads stand 0.05 um clear of the strap (M8
+spacing 0.04 um). Where a strap would come within spacing of the other
+net's M8 shapes, as over the macros' supply stacks, it takes the next rail
+of its net, and with none clear among the three nearest it is left out. In
+the macro rows six VDD places find no clear rail, so the grid has 18 VDD and
+23 VSS M8 straps. The M8 straps tie the M9 straps together, so that a strap
+that no bump reaches draws its current over M8 rather than over the 18 nm
+rails.
 
 The grid is fed at pins on M9 that stand for the chip's bumps
 (flow/bumps.tcl). We assume the bumps form a checkerboard of VDD and VSS at
@@ -904,7 +914,9 @@ grid rebuilt in place (own probe, not committed; it gives the sign-off run's
 8.30% and 7.15% on that pass's grid): 5.33% on VSS and 4.01% on VDD with
 the 0.114 um cut pitch, 2.55% and 4.01% with the pads on every strap beneath
 them, 2.03% and 3.37% with 1.8 um straps. The worst VDD points are the
-histogram banks whose own VDD strap no bump reaches.
+histogram banks whose own VDD strap no bump reaches. With the M8 straps
+added in the same probe: 1.21% on VSS and 1.16% on VDD. No routed pass has
+the M8 straps yet, and the sign-off deck has not read them.
 
 
 Implementation rules
@@ -921,7 +933,8 @@ Implementation rules
    * - Signal routing
      - M1 to M7. Long buses east-west on M4 and M6, north-south on M5 and M7.
    * - Power routing
-     - Rails on M1 and M2, straps on M9 only (no M8, see the power grid).
+     - Rails on M1 and M2, horizontal straps on M8 (drawn after pdngen, see
+       the power grid) and vertical straps on M9.
    * - Clock routing
      - Double spacing, estimated on M5 before routing.
    * - Timing corners

@@ -53,7 +53,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
-export POST_PDN_TCL = flow/bumps.tcl
+# After pdngen: horizontal M8 straps over rails of their own net, alternating VDD and VSS every half
+# pitch (flow/pdn_m8.tcl), then the bumps' pins (flow/bumps.tcl)
+export POST_PDN_TCL = flow/pdn_post.tcl
+export M8_STRAP_WIDTH = 0.36
+export M8_STRAP_PITCH = 2.7
 # The chip's bumps are taken to lie on a 43.2 um grid, VDD and VSS alternating
 export BUMP_PITCH = 43.2
 

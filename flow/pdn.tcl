@@ -5,10 +5,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Row rails on M1 and M2 and vertical straps on M9, each rail stacked straight up to every strap of its
-# net that it crosses. M8 carries no straps: pdngen builds no rail stack through an M8 strap, so every rail
-# beneath one, of either net, is left without a connection and the grid stops with PDN-0179 (tried with
-# 1.2 um pairs every 10.8 um and with 0.28 um straps over rails of their own net, with and without an M2
-# to M8 connection). An earlier grid's M8 straps over the macros, joined to the M4 pins beneath them, put
+# net that it crosses. pdngen builds no M8 straps: it makes no rail stack through an M8 strap, so every
+# rail beneath one, of either net, is left without a connection and the grid stops with PDN-0179 (tried
+# with 1.2 um pairs every 10.8 um and with 0.28 um straps over rails of their own net, with and without an
+# M2 to M8 connection). The M8 straps are drawn after pdngen instead (flow/pdn_m8.tcl).
+# An earlier grid's M8 straps over the macros, joined to the M4 pins beneath them, put
 # a via bar across each macro on M5 to M7, where the buses cross.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
