@@ -87,6 +87,13 @@ source [file join [file dirname [info script]] cts_split.tcl]
 estimate_parasitics -placement
 repair_design
 
+# The split leaves reach their registers sooner than the long leaves they came from, and not by the same
+# amount on every branch: in the second full pass the dispatch buffer's port registers, behind a gate
+# balanced before the split, came 60 to 73 ps before the registers' mean at the slow corner, against a
+# port window of 58.8 ps. The gates are balanced again on the split tree.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] cts_balance.tcl]
+
 # Repair at both corners, setup over the share of failing endpoints that TNS_END_PERCENT gives, then
 # hold in full
 estimate_parasitics -placement
