@@ -671,6 +671,15 @@ moves to their middle first (flow/cts_split.tcl). The registers stay at the
 same depth. On the first routed pass every register clock pin over the
 60 ps slew limit sat on a leaf net spanning 55 to 145 um.
 
+The split leaves reach their registers sooner than the long leaves they
+came from, and not by the same amount on every branch, so the gates are
+balanced again on the split tree (flow/cts_balance.tcl a second time). On
+the second full pass's placement, without the second balance, the dispatch
+buffer's port registers came 60 to 73 ps before the registers' mean at the
+slow corner, against the port window of 58.8 ps; with it, every port
+register came within 35 ps early and 46.7 ps late (placement estimates, own
+probe of the tree step's database; not yet routed).
+
 ``mgmt_clk`` enters on the west edge and clocks only the management
 side of the bridge and its synchronizers.
 
