@@ -28,6 +28,13 @@ export LAYER_PARASITICS_FILE = flow/rc.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
+# ABC's area script maps with 'map', which maps for delay and recovers area only where delay allows. The
+# speed script's &nf chose area and laid the selector's prefix comparators out as chains of MAJ cells
+# (about 400 ps of the second pass's worst path after the tree). On the same RTL, timed at SS with no
+# wires and ideal clocks: worst slack +180.0 ps in place of +60.9, no endpoint under 150 ps in place of
+# 1,171, 17,499 um2 in place of 17,466, and 112,067 cells in place of 102,806. The -D of the flow's ABC
+# call is not used by either script.
+export ABC_AREA = 1
 
 # Floorplan: an 8:1 outline at 52% utilization of the synthesized cells and macros at TAG_DEPTH 1024,
 # 17,460 um2 since the RTL's timing fixes. The core is 234 rows high, and its 2.16 um margin keeps the
