@@ -936,6 +936,12 @@ Implementation rules
 
    * - Item
      - Rule
+   * - Synthesis
+     - Yosys with no adder map and ABC's area script (ABC_AREA = 1), whose
+       mapping is delay-first with area recovery. On the RTL of freeze,
+       timed at SS without wires, its worst slack was +180 ps against
+       +61 ps from the speed script, for 0.2% more area and 112,067 cells
+       in place of 102,806 (flow/config.mk).
    * - Threshold voltage
      - LVT throughout. SLVT only where timing needs it, at most 35% of the
        cells.
