@@ -117,6 +117,13 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # for over 35 minutes in the congested pin channels without finishing. Hold is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Capacity taken off each layer for global routing (flow/grt_layers.tcl), in place of the platform's 0.25
+# on every layer, set only for global routing so that placement keeps the platform's figure
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+export GRT_ADJUST_M2 = 0.55
+export GRT_ADJUST_M3 = 0.45
+export GRT_ADJUST_M4 = 0.30
+export GRT_ADJUST_UPPER = 0.15
 
 # Reports
 export SKIP_REPORT_METRICS = 1
