@@ -162,6 +162,16 @@ placement parasitics. Area is standard cells and macros.
      - 49 after rounds 6 and 7
      - 333 hold buffers, 548 leaf buffer copies
 
+   * - third pass, two threads a stage (record "Third pass")
+     - fc0d724 RTL, flow of a4af355
+     - global route
+     - +9.0 (tree)
+     - 0 (tree)
+     - +6.8 (tree)
+     - 0
+     - not run
+     - 17,499 at synthesis (112,067 cells), 1,990 hold buffers
+
 Detailed routing of the unbalanced tree's global route was stopped in its
 first round at 54,069 violations (``first-full-pass.rst``). Hold before the
 tree is with ideal clocks and means little. The routed pass and its sign-off run are in the record "First full pass:
