@@ -107,11 +107,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Global routing may end with a few overflowing cells, which detailed routing clears. The first full
 # pass ended with an overflow of 37 in the in-flight banks' pin channels, where the bank read buses
-# meet the ft_out wires on their way to the south edge. Detailed routing stops after eight rounds
-# (0 to 7), so that a stubborn spot ends as markers rather than hours of repair: in the second full
-# pass (14 threads) rounds 5 to 7 held at 56, 49 and 49 violations, and the stubborn-tiles round 8
-# grew past the machine's 47 GB and was stopped by the kernel.
-export DETAILED_ROUTE_END_ITERATION = 8
+# meet the ft_out wires on their way to the south edge. Detailed routing stops after round 7, so that a
+# stubborn spot ends as markers rather than hours of repair: in the second full pass (14 threads) rounds
+# 5 to 7 held at 56, 49 and 49 violations, and the stubborn-tiles round 8 grew past the machine's 47 GB:
+# stopped by the kernel once, and run through once more with swap added (52 minutes, 47.8 GB resident
+# at its peak and 33 GB swapped), taking the 49 violations to 15. The router runs every round up to
+# and including this number, so 8 had still run round 8.
+export DETAILED_ROUTE_END_ITERATION = 7
 
 # No repair at global route: in the first full pass the incremental reroute after repair_design ran
 # for over 35 minutes in the congested pin channels without finishing. Hold is repaired after the tree.
