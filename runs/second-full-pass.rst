@@ -94,10 +94,94 @@ peaked at 41.5 GB on the same thread count. The next pass needs fewer
 routing threads or an earlier last round (DETAILED_ROUTE_END_ITERATION);
 rounds 6 and 7 held at 49 violations, which were not read.
 
+Detailed routing, second try
+----------------------------
+
+Detailed routing ran again from the same global route (5_1_grt.odb), on 14
+threads, with DETAILED_ROUTE_END_ITERATION at 8 (commit 64d4f79), meant to
+stop before the stubborn-tiles round. The router also runs the round of
+that number, so round 8 ran. Rounds 0 to 7 repeated the first try's counts
+exactly::
+
+    round  violations  time
+    0      59,969      46 min
+    1      10,580      55 min
+    2       9,607      55 min
+    3         694      36 min
+    4         124      10 min
+    5          56       4 min
+    6          49       2 min
+    7          49       2 min
+    8          15      52 min (stubborn tiles)
+
+The rounds ran slower than in the first try, beside the third pass's
+stages on two threads. In round 8 the router grew past the machine's 47 GB
+again; with 55 GB of swap added on the machine (not part of the project),
+it held 47.8 GB resident and swapped up to 33 GB, and finished after
+4 h 20 min in all. The 15 violations left are all on M3 between a signal
+and a grid via stack's M3 pad: 6 spacing and 9 shorts, mostly with the
+scan_enable leaf nets and one clock gate's output. The configuration now
+ends after round 7 (commit after 64d4f79), so that the next pass needs no
+swap.
+
+The finish ran as ORFS's do-finish and do-gds on 5_route.odb: ``make
+finish`` had started the floorplan's grid step again, because the grid's
+scripts had changed since this pass was placed (the M8 straps), and was
+stopped after rewriting 2_4_floorplan_pdn.odb to 3_2_place_iop.odb. The
+placed, tree and routed databases of this pass were not touched.
+
+.. image:: routed-second-pass.png
+
+Own scripts on the routed pass
+------------------------------
+
+On 6_final.odb with 6_final.spef:
+
+- scan shift (``make scan-shift``): SCAN SHIFT PASS, every chain;
+- SLVT share: 8.8% of 112,489 logic cells;
+- clock report at SS: register skew 180.8 ps (353.2 to 534.0 ps), port
+  registers from -82.1 to +54.7 ps against the mean, the dispatch buffer's
+  port registers earliest; at FF 128.5 ps and -50.4 to +41.5 ps. The third
+  pass balances the gates again after the split for this.
+
+- bus plan slack: every segment's setup met (worst the feedthrough's
+  north half, +179.3 ps); FAIL on the return bus's west half, hold
+  -4.4 ps at BC;
+- floorplan checks (``scripts/check_floorplan.tcl``) on the placed
+  database: every check passed, 16,197 scan flops on the 17 chains.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mikkeli_fde.toml -j 12 --record`` on this pass's
+GDS, with the pending list of the first pass: SIGNOFF FAIL, 21 checks
+passed; failed drc, lvs, parasitics, clocks and electrical, open routing,
+ir and slack. Against the first pass:
+
+- drc: the deck's 258 rules ran with no marker; the grid's V6 spacing and
+  M7 width markers (8,405 and 100) are gone with the 0.114 um cut pitch.
+  The check failed only on the pending row that no longer matches.
+- parasitics: every loaded net annotated at every corner (passes but for
+  the stale row); lvs: no open; the lvs shorts are the routing's M3 shorts
+  (VDD and VSS each joined to signal nets at grid via stacks).
+- clocks: clock slew 53.2 ps at TT against 60 (first pass 223.5), with the
+  leaf split. Port skew fails at SS (82.8 ps, 146 of 1,173 port registers)
+  and TT (62.5 ps), passes at FF (55.2 ps).
+- ir: VSS 2.03%, passes; VDD 3.39% at histogram bank 0, fails (first pass
+  8.30% and 7.15%).
+- slack: setup -113.2 ps at SS (496 endpoints, -20.38 ns), worst from a
+  drive's commit_q through the selector to the command queue's head word;
+  hold -20.1 ps at SS, -28.8 ps at TT, -41.2 ps at FF (first pass -93.7 ps).
+- electrical: slew over 320 ps on 335 pins at SS, worst the scan-out port
+  buffers of chains 14 and 15 (0.67 ns); capacitance over on those two
+  buffers' outputs (105.0 fF against 92.16); scan_in[4] and scan_in[5]
+  meet logic with no buffer.
+- routing: the 15 M3 violations above.
+
+Sign-off's figures for this run are in runs/signoff.csv (written by the
+run's --record). The pending list now holds this run's figures.
+
 What was not run
 ----------------
 
-Finish, GDS, the whole sign-off run, the own scripts on a routed database,
-``make views``, the ECO stage and ``make signoff`` as one command. The
-figures of the first full pass stay the last routed figures, and the
-pending list keeps them.
+The ECO stage, ``make views`` and ``make signoff`` as one command.

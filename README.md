@@ -11,7 +11,7 @@ and each drive has a 64-bin latency histogram. It is one flat ASAP7 block,
 transport (north) and the drive-side root complex (south), with 15 SRAM
 macros in a row along the south edge.
 
-![Routed pass through the committed flow, final layout with fill](runs/routed-first-pass.png)
+![Second full pass, final routed layout with fill](runs/routed-second-pass.png)
 
 The specification is in `doc/`: `specification.rst` (the plan with its
 floorplan, budgets and clocking), `interface.rst` (ports, registers and the
@@ -20,28 +20,28 @@ rules that the testbench checks), `units.rst` (unit boundaries),
 
 ## Status
 
-Not signed off. The block has been taken from RTL to GDS once through the
-committed flow (commit f16ce33, 14 threads, about three hours), and the whole
-sign-off run on that GDS failed on eight checks: routing, lvs and parasitics
-(one open at an SRAM pin), electrical (slew), slack (setup -101.8 ps, hold
--93.7 ps), clocks (port register arrival +72.6 ps against 58.8, clock slew),
-ir (8.3% against 3%) and drc (the power grid's via stacks). The causes as
-read and the figures are in the record "First full pass: clock tree, routing
-and GDS", section "Routed pass through the committed flow", and each miss is
-a row of `signoff/pending`, under which a second run of the same GDS ended
-SIGNOFF OPEN. The timing ECO stage has not run through yet, so
-that pass was finished without it.
+Not signed off. The block has been taken from RTL to GDS twice through the
+committed flow. The second pass (record "Second full pass: the RTL after
+freeze, a wider grid and split clock leaves", RTL of fc0d724, flow of
+64d4f79, detailed routing 4 h 20 min on 14 threads with swap added for its
+last round) ended its whole sign-off run SIGNOFF FAIL with 21 checks
+passed: the deck's DRC is clean, every net is annotated and none is open,
+and clock slew (53.2 ps against 60) passes. Left: setup -113.2 ps and hold
+-41.2 ps (FF), port skew 82.8 ps against 58.8 at SS, static drop 3.39% on
+VDD (VSS 2.03%), slew and capacitance at the scan-out port buffers and 335
+slew pins at SS, two unbuffered scan inputs, and 15 M3 violations between
+signals and grid via stacks (also the lvs shorts). Each miss is a row of
+`signoff/pending` with its figure. The timing ECO stage has not run through
+yet, so the pass was finished without it.
 
-A second full pass is under way (record "Second full pass: the RTL after
-freeze, a wider grid and split clock leaves"): the RTL after freeze, the
-scan_mode repeater chain, the grid's via stacks at a 0.114 um cut pitch,
-1.8 um M9 straps with the bumps' pads on every strap beneath them, a 20%
-slew and capacitance margin in repair, and the clock tree's long leaf nets
-split (flow of commit f99bda1). Through global routing it stands at -46.7 ps of setup and +7.0 ps of
-hold after the tree (placement parasitics) and no overflow. Its detailed
-routing was stopped by the kernel for memory (46.7 GB) in round 8, at 49
-violations, so it has no routed database, GDS or sign-off run yet, and the
-routed figures below are still those of the first pass.
+A third pass has reached global routing (record "Third pass: delay-first
+synthesis, M8 straps, a second gate balance and lighter lower layers"):
+ABC's area script for the selector's comparators, horizontal M8 straps
+(static-drop probe 1.16% VDD), the clock gates balanced again after the
+leaf split (port registers -44.4 to +50.0 ps after the tree), and less
+global-routing capacity on M2 to M4. After the tree it stands at +9.0 ps of
+setup and +6.8 ps of hold on placement parasitics, with no overflow at
+global routing. It has not been detail-routed.
 
 RTL freeze: the RTL of commit da99318, unchanged since, is frozen from the
 commit that adds this paragraph on. From here an RTL change needs a reason
@@ -67,7 +67,8 @@ that tree with the flow of commit 85fa37f (three rounds, wide grid stacks)
 and from the same global route with the grid of commit 6f55f76 rebuilt in
 place (two rounds); both are in `runs/first-full-pass.rst`. Routed figures
 (rows marked routed pass) come from the whole flow and sign-off run of
-commit f16ce33 in the same record.
+commit f16ce33 in the same record; rows marked second pass from the second
+full pass's flow (64d4f79) and sign-off run, in its record.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -78,19 +79,19 @@ commit f16ce33 in the same record.
 | Feedthrough latency | exactly 1 cycle | 1 | bench, every run that moves words |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 90% (26/30, 18/20) | `signoff --only mutants` |
 | Coverage (lines / branches) | 90% / 90% | 100% / 100% | `signoff --only coverage` |
-| Cells | about 51,000 | 101,765 at synthesis (TAG_DEPTH 1024) | `make synth` |
+| Cells | about 51,000 | 102,806 at synthesis (second pass), 112,067 with ABC's area script (third pass) | `make synth` |
 | Core utilisation at floorplan | 52% | 51.6% | `make floorplan`, `scripts/check_floorplan.tcl` |
 | Outline | 8:1 | 540 x 67.5 um die | `make floorplan` |
 | Setup WNS at SS after placement | -59 ps or better | -0.25 ps | `make place` |
 | Setup WNS at SS after the clock tree | no violation | -79.5 ps, TNS -5.31 ns (placement estimate, commit 85fa37f flow) | `make cts`, `runs/first-full-pass.rst` |
 | Hold WNS after the clock tree | no violation | +11.0 ps, with 4,484 hold buffers | `make cts` |
-| Register clock skew | port registers within 5% of the period of the mean | 128 ps at SS, 89 ps at FF; port registers -38 to +62 ps at SS (tree of 85fa37f); routed pass 222.6 ps at SS, 165.0 ps at FF, port registers -38.3 to +72.6 ps | `make clock-report` |
-| Global routing overflow | none | 0 (1,166,010 um); routed pass 0 (1,087,921 um) | `make grt`; first full pass record |
-| Detailed routing | no violation | 1 after 30 rounds (routed pass); sign-off finds one open and that marker | `make route`; first full pass record |
-| Timing at SS and FF, routed, both modes | no violation | setup -101.8 ps at SS (430 endpoints, -14.52 ns); hold -93.7 ps at SS, -80.0 ps at FF (routed pass) | `signoff run` |
-| Static IR drop | at most 3% | 8.30% VSS, 7.15% VDD at SRAM macros (routed pass) | `signoff run` |
-| SLVT share | at most 35% of cells | 9.7% of logic cells (routed pass) | `make slvt-share` |
-| DRC, LVS, antennas | clean | DRC 8,405 V6 spacing and 100 M7 width markers in the grid; LVS one open; antennas 0 in the flow (the kit has no rules for sign-off) (routed pass) | `signoff run` |
+| Register clock skew | port registers within 5% of the period of the mean | second pass 180.8 ps at SS, 128.5 ps at FF, port registers -82.1 to +54.7 ps at SS (sign-off: 82.8 ps, 146 of 1,173 over); clock slew 53.2 ps at TT (at most 60) | `make clock-report`, `signoff run` |
+| Global routing overflow | none | second pass 0 (1,117,427 um); third pass 0 (1,130,160 um) | `make grt`; pass records |
+| Detailed routing | no violation | second pass 15 after 9 rounds (M3, signal to grid via stack) | `make route`; second full pass record |
+| Timing at SS and FF, routed, both modes | no violation | second pass setup -113.2 ps at SS (496 endpoints, -20.38 ns); hold -20.1 ps at SS, -41.2 ps at FF | `signoff run` |
+| Static IR drop | at most 3% | second pass 2.03% VSS, 3.39% VDD at histogram bank 0 | `signoff run` |
+| SLVT share | at most 35% of cells | second pass 8.8% of logic cells | `make slvt-share` |
+| DRC, LVS, antennas | clean | second pass: deck DRC no marker (258 rules); LVS no open, VDD and VSS shorted to signals at M3 grid stacks (the routing violations); antennas 0 in the flow (the kit has no rules for sign-off) | `signoff run` |
 
 Known weaknesses: four surviving mutants in all logic and two in control
 logic change nothing that the interface specification bounds at the ports
