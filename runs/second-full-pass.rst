@@ -179,7 +179,10 @@ ir and slack. Against the first pass:
 - routing: the 15 M3 violations above.
 
 Sign-off's figures for this run are in runs/signoff.csv (written by the
-run's --record). The pending list now holds this run's figures.
+run's --record). The pending list now holds this run's figures. A run of
+``signoff run --only lvs,electrical,drc,parasitics,clocks,ir,routing`` on
+the same GDS with the new list: drc and parasitics PASS; lvs, electrical,
+ir, routing and clocks OPEN (every miss under a row).
 
 What was not run
 ----------------
