@@ -178,6 +178,27 @@ ir and slack. Against the first pass:
   meet logic with no buffer.
 - routing: the 15 M3 violations above.
 
+Excerpt of the run's output (items cut at 120 characters)::
+
+    FAIL  lvs          6 of 8 items passed, 371 s
+    FAIL  electrical   0 of 13 items passed, 400 s
+    FAIL  parasitics   3 of 4 items passed, 404 s
+    OPEN  slack        35 of 42 items passed, 407 s
+    OPEN  ir           1 of 2 items passed, 900 s
+    FAIL  drc          3 of 4 items passed, 1038 s
+    OPEN  routing      4 of 7 items passed, 1341 s
+    FAIL  clocks       14 of 17 items passed, 1766 s
+    SIGNOFF FAIL mikkeli_fde (not signed off): 21 passed; failed: drc, lvs, parasitics, clocks, electrical; open: ...
+      fail setup/func/SS: -0.11323 ns (at least 0), u_dispatch.g_drive[7].u_drive.commit_q$_SDFF_PP0_/QN to
+           u_dispatch.u_queue.head_word[45]$_DFFE_PP_/D; 496 of 34078 endpoints miss, by 20.38 ns in all
+      fail hold/func/FF: -0.041201 ns (at least 0), ...; 141 of 34078 endpoints miss, by 1.065 ns in all
+      fail drop/VDD: 3.3853 % (at most 3), 23.7 mV at u_completion.u_histogram.banks[0].u_bank.u_bank.u_macro
+      fail port_skew/func/SS/clk: 0.082827 ns (at most 0.0588), ...; 146 of 1173 port registers over
+      fail slew/func/SS: 335 pins over; worst scan_out_buffer_15/Y 0.6654 ns (at most 0.32)
+
+The failed drc, lvs (opens), parasitics and clocks (slew) items include the
+stale pending rows of the first pass, which no longer match anything.
+
 Sign-off's figures for this run are in runs/signoff.csv (written by the
 run's --record). The pending list now holds this run's figures. A run of
 ``signoff run --only lvs,electrical,drc,parasitics,clocks,ir,routing`` on
