@@ -85,7 +85,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # of the step used the same folder; with the copies made through the timing network it ran through.
 source [file join [file dirname [info script]] cts_split.tcl]
 estimate_parasitics -placement
-repair_design
+# with the margins the flow's own repair steps take (SLEW_MARGIN, CAP_MARGIN): without them the second
+# pass ended with 335 pins over the slew limit at SS once its wires were extracted
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # The split leaves reach their registers sooner than the long leaves they came from, and not by the same
 # amount on every branch: in the second full pass the dispatch buffer's port registers, behind a gate

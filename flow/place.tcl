@@ -4,7 +4,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # are on the west edge, so the port wires are buffered once the chains are stitched.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Setup repair on placement parasitics, at both corners
 estimate_parasitics -placement
