@@ -11,7 +11,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 -include mk/scan.mk
 -include mk/reports.mk
 
-.PHONY: synth floorplan place cts grt route eco finish views flow-ci check-constraints check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts grt route eco finish views flow-ci check-constraints check-floorplan check-floorplan-bad \
+	eco-footprint-check clean-flow
 
 # Stages
 synth:
@@ -38,12 +39,12 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-# Timing ECO on the routed database (flow/eco.tcl): setup and hold repaired on extracted wires, and only
-# the nets whose pins changed or moved routed again. Its database stands in for 5_route.odb at the finish.
+# Timing ECO on the routed database (flow/eco.tcl): threshold-voltage swaps only, timed on the extracted
+# wires, so that no net is routed again. Its database stands in for 5_route.odb at the finish.
 eco: route
 	$(MAKE) --no-print-directory $(FLOW)/5_4_eco.odb
 
-$(FLOW)/5_4_eco.odb: $(FLOW)/5_3_fillcell.odb flow/eco.tcl
+$(FLOW)/5_4_eco.odb: $(FLOW)/5_3_fillcell.odb flow/eco.tcl flow/eco_footprint.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW)/5_4_eco.odb $(FLOW)/5_route.odb
 	cp $(FLOW)/5_4_eco.sdc $(FLOW)/5_route.sdc
@@ -59,6 +60,14 @@ finish: $(if $(filter 1,$(ECO)),eco,route)
 views: finish
 	$(ORFS) do-generate_abstract CORNERS=WC CORNER=WC
 	$(ORFS) do-generate_abstract CORNERS=BC CORNER=BC
+
+# The ECO's footprint check, on pairs of the kit's cells read from its LEF: threshold-voltage versions
+# must pass, other sizes and cells must be refused
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+eco-footprint-check:
+	TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
+	SC_LEF="$(addprefix $(KIT_LEF)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)" \
+	    $(OPENROAD) tests/cases/eco_footprint.tcl
 
 # Checks
 check-constraints: place

@@ -954,6 +954,15 @@ Implementation rules
      - Double spacing, estimated on M5 before routing.
    * - Timing corners
      - Setup at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+   * - Routed ECO
+     - Threshold-voltage swaps only, between the LVT and SLVT versions of a
+       cell, which have the same size and pin shapes in the kit: the routed
+       wires stay on their pins and no net is routed again. Setup takes
+       SLVT on failing paths; hold takes SLVT cells on failing hold paths
+       back to LVT where their setup slack stays above 50 ps. A change of
+       footprint stops the stage (flow/eco.tcl). Misses that need buffers
+       or larger cells wait for the next routing run, since this flow's
+       detailed router routes every net again whatever changed.
 
 
 Sign-off figures

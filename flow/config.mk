@@ -129,3 +129,11 @@ export GRT_ADJUST_UPPER = 0.15
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Routed-database ECO (flow/eco.tcl): threshold-voltage swaps only. Setup repair iterations; hold swaps
+# only where a cell's setup slack stays above the guard (ps), at most this many passes, each tracing a
+# failing endpoint back through at most ECO_HOLD_DEPTH cells.
+export ECO_SETUP_ITERATIONS = 2000
+export ECO_HOLD_SETUP_GUARD = 50
+export ECO_HOLD_PASSES = 6
+export ECO_HOLD_DEPTH = 6

@@ -23,7 +23,7 @@ four-state:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.odb -j $(SIGNOFF_CORES)
 
-ci: bench-mutants four-state flow-ci check-floorplan-bad early
+ci: bench-mutants four-state eco-footprint-check flow-ci check-floorplan-bad early
 
 # Whole sign-off, outside CI: the block rebuilt to GDS and views, the command's every check, then our own
 # scripts. Every step runs, and the target fails if any of them failed.

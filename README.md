@@ -109,12 +109,12 @@ command, which is the project's sign-off and is needed for `make bench` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: bench, coverage and mutants through `signoff`, the four-state reset run, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | The CI test: bench, coverage and mutants through `signoff`, the four-state reset run, the ECO's footprint check on the kit's cells, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
 | `make bench` | `signoff run signoff/mikkeli_fde.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages into `build/flow/mikkeli_fde/`, a database after each |
-| `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): repair on extracted wires, then the changed nets routed again. It has not produced a database: detailed routing assigns tracks to every net again, at the cost and memory of a first detailed route. `make finish ECO=0` finishes without it |
+| `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again, and a change of footprint stops the stage (`make eco-footprint-check` tests that check). `make finish ECO=0` finishes without it |
 | `make views` | Abstract LEF and a Liberty view for each corner, each corner in a session of its own (not run yet) |
-| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` and our own scripts (hours, outside CI; not run yet as one command, and it stops at the ECO stage unless given `ECO=0`) |
+| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` and our own scripts (hours, outside CI; not run yet as one command) |
 | `make scan-shift`, `make clock-report`, `make slvt-share`, `make bus-plan-slack` | Our own scripts: shift through every scan chain, clock insertion and skew, SLVT share, bus plan slack per segment; each has a `-bad` target that must fail |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
 
