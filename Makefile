@@ -12,7 +12,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 -include mk/reports.mk
 
 .PHONY: synth floorplan place cts grt route eco finish views flow-ci check-constraints check-floorplan check-floorplan-bad \
-	eco-footprint-check clean-flow
+	eco-footprint-check eco-wires-check-bad clean-flow
 
 # Stages
 synth:
@@ -44,8 +44,10 @@ route: cts
 eco: route
 	$(MAKE) --no-print-directory $(FLOW)/5_4_eco.odb
 
-$(FLOW)/5_4_eco.odb: $(FLOW)/5_3_fillcell.odb flow/eco.tcl flow/eco_footprint.tcl
+$(FLOW)/5_4_eco.odb: $(FLOW)/5_3_fillcell.odb flow/eco.tcl flow/eco_footprint.tcl flow/eco_apply.tcl flow/eco_wires_check.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	ECO_BEFORE=$(FLOW)/5_3_fillcell.odb ECO_AFTER=$(FLOW)/5_4_eco.odb $(OPENROAD) flow/eco_wires_check.tcl
 	cp $(FLOW)/5_4_eco.odb $(FLOW)/5_route.odb
 	cp $(FLOW)/5_4_eco.sdc $(FLOW)/5_route.sdc
 
@@ -68,6 +70,15 @@ eco-footprint-check:
 	TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
 	SC_LEF="$(addprefix $(KIT_LEF)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)" \
 	    $(OPENROAD) tests/cases/eco_footprint.tcl
+
+# The ECO's wire check must fail on a copy of the routed database with one wire removed
+eco-wires-check-bad:
+	mkdir -p build/flow/tests
+	ROUTED_ODB=$(FLOW)/5_3_fillcell.odb BAD_ODB=build/flow/tests/wire_removed.odb $(OPENROAD) tests/cases/eco_wire_removed.tcl
+	ECO_BEFORE=$(FLOW)/5_3_fillcell.odb ECO_AFTER=build/flow/tests/wire_removed.odb \
+	    $(OPENROAD) flow/eco_wires_check.tcl > build/flow/tests/eco_wires_check.log 2>&1; \
+	    status=$$?; cat build/flow/tests/eco_wires_check.log | grep FAIL; \
+	    test $$status -ne 0 && grep -q "FAIL: the wire of $$(cat build/flow/tests/wire_removed.odb.net) changed" build/flow/tests/eco_wires_check.log
 
 # Checks
 check-constraints: place

@@ -960,7 +960,11 @@ Implementation rules
        wires stay on their pins and no net is routed again. Setup takes
        SLVT on failing paths; hold takes SLVT cells on failing hold paths
        back to LVT where their setup slack stays above 50 ps. A change of
-       footprint stops the stage (flow/eco.tcl). Misses that need buffers
+       footprint stops the stage (flow/eco.tcl). The swaps are made on
+       the routed database in a session with nothing else loaded
+       (flow/eco_apply.tcl), since the timing session's extraction and
+       global router rewrite the wires, and every wire must then compare
+       equal to the routed one (flow/eco_wires_check.tcl). Misses that need buffers
        or larger cells wait for the next routing run, since this flow's
        detailed router routes every net again whatever changed.
 

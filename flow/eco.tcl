@@ -10,8 +10,12 @@
 #      LVT, if its setup slack stays above ECO_HOLD_SETUP_GUARD (the plan's cells are LVT and SLVT, so
 #      LVT is the slowest version there is);
 #   4. checks that every changed cell kept its footprint (flow/eco_footprint.tcl) and stops if not;
-#   5. reports on the same parasitics (the wires have not changed), and writes 5_4_eco.odb, which the
-#      Makefile puts in place of 5_route.odb for the finish.
+#   5. reports on the same parasitics (the wires have not changed) and writes the swaps to
+#      5_4_eco_swaps.txt. This session's database is not written: extraction and the global router's
+#      incremental mode rewrite wires here (on the third pass, written as it was, 288 nets had lost
+#      their wires and the others their patches, with 31,438 M2 minimum-area markers at sign-off).
+#      flow/eco_apply.tcl then makes the swaps on the routed database in a session of its own, checks
+#      that no wire changed, and writes 5_4_eco.odb, which the Makefile puts in place of 5_route.odb.
 # Placement, fill and wires are not touched. Misses that need buffers or larger cells stay for the
 # next routing run.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -138,6 +142,7 @@ puts "Hold: $swaps threshold-voltage swaps in all"
 
 # Every changed cell must keep its footprint
 set changed 0
+set swap_file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -152,8 +157,10 @@ foreach inst [$block getInsts] {
         puts "FAIL: $name $old -> $new changes the footprint: $difference"
         exit 1
     }
+    puts $swap_file [list $name $new]
     incr changed
 }
+close $swap_file
 if {[llength [$block getInsts]] != [dict size $before]} {
     puts "FAIL: ECO removed cells"
     exit 1
@@ -163,5 +170,4 @@ puts "ECO: $changed cells changed threshold voltage, every one with its footprin
 # The wires are those extracted before the swaps, so their parasitics still hold; the timer takes the new
 # cells' pin capacitances from their libraries
 eco_report "Routed, after the ECO"
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -112,7 +112,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 | `make ci` | The CI test: bench, coverage and mutants through `signoff`, the four-state reset run, the ECO's footprint check on the kit's cells, the flow through global placement with its constraint and floorplan checks, and `signoff --early` on the placed database |
 | `make bench` | `signoff run signoff/mikkeli_fde.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages into `build/flow/mikkeli_fde/`, a database after each |
-| `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again, and a change of footprint stops the stage (`make eco-footprint-check` tests that check). `make finish ECO=0` finishes without it |
+| `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
 | `make views` | Abstract LEF and a Liberty view for each corner, each corner in a session of its own (not run yet) |
 | `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` and our own scripts (hours, outside CI; not run yet as one command) |
 | `make scan-shift`, `make clock-report`, `make slvt-share`, `make bus-plan-slack` | Our own scripts: shift through every scan chain, clock insertion and skew, SLVT share, bus plan slack per segment; each has a `-bad` target that must fail |
