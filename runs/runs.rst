@@ -172,6 +172,16 @@ placement parasitics. Area is standard cells and macros.
      - not run
      - 17,499 at synthesis (112,067 cells), 1,990 hold buffers
 
+   * - third pass routed, 14 threads, ECO and sign-off (record "Third pass")
+     - fc0d724 RTL, route of 64d4f79, ECO of 53d1457
+     - GDS, whole sign-off run (FAIL, 23 checks passed), routed parasitics
+     - -44.2 (-91.8 before the ECO)
+     - -1.05
+     - -18.4 at SS, -31.5 at FF
+     - 0
+     - 18 on M3 after round 7; deck clean
+     - 15,829.5 cells (sign-off)
+
 Detailed routing of the unbalanced tree's global route was stopped in its
 first round at 54,069 violations (``first-full-pass.rst``). Hold before the
 tree is with ideal clocks and means little. The routed pass and its sign-off run are in the record "First full pass:

@@ -69,10 +69,155 @@ without signal wires.
 
 .. image:: third-pass-global-route.png
 
+Detailed routing
+----------------
+
+Detailed routing ran from the global route on 14 threads, alone on the
+machine (flow of 64d4f79 for the round limit), in 1 h 59 min with a peak of
+39.3 GB, against 4 h 20 min for the second pass. Violations after each
+round (second pass in brackets)::
+
+    round 0  38,925  (59,969)
+    round 1   5,387  (10,580)
+    round 2   4,731   (9,607)
+    round 3     190     (694)
+    round 4      27     (124)
+    round 5      19      (56)
+    round 6      18      (49)
+    round 7      18      (49)
+
+The 18 left are all on M3, between a signal and a grid via stack's M3 pad
+(12 spacing, 5 shorts, 1 end-of-line keep-out), mostly the scan_enable leaf
+nets, as in the second pass. The lighter M2 to M4 at global routing
+halved the first rounds.
+
+Routed-database ECO
+-------------------
+
+The ECO stage (flow/eco.tcl, commit 072f3a0) timed the routed wires on
+14 threads, extracted, at both corners, with the scan enable free (the
+flow's view)::
+
+                         before     after the swaps
+    worst setup (WC)    -91.81 ps   -44.22 ps
+    setup endpoints        410         74
+    setup TNS          -9,643 ps   -1,050 ps
+    worst hold (BC)     -56.31 ps   -56.31 ps
+    hold endpoints         359        359
+    SLVT share            7.9%        8.0%
+
+repair_timing with the threshold-voltage move alone made 129 swaps and
+stopped with no move left; the hold trace took 15 SLVT cells back to LVT.
+
+Its first run wrote the timing session's database, and sign-off on the
+result (kept as build/signoff-pass3a, not recorded) found 291 open nets,
+31,438 M2 minimum-area markers, 26,658 V1 enclosure markers at the deck and
+five wires missing from the GDS: the session's extraction and the global
+router's incremental mode had rewritten the wires, and the nets of the
+swapped cells had lost theirs (338 signal nets without a wire against 50
+in the routed database; 117,246 wires changed in their encoding). The
+stage now writes only its swaps, flow/eco_apply.tcl makes them on the
+routed database with nothing else loaded, and flow/eco_wires_check.tcl
+compares every wire (commit 53d1457): it failed on that first output
+(117,246 differences) and passed on the second (144 swaps, 117,296 wires
+and 266,795 instances unchanged). The figures below are of the second.
+
+Finish and sign-off
+-------------------
+
+ORFS do-finish and do-gds on the ECO's database (5 min), then
+``signoff run signoff/mikkeli_fde.toml -j 14 --record`` (24 min):
+SIGNOFF FAIL, 23 checks passed. Against the second pass:
+
+- Setup at SS -44.2 ps, 74 endpoints, -1.05 ns in all (-113.2 ps, 496),
+  worst inside the command queue's head (head_word[155] to [151]).
+- Hold -18.4 ps at SS (2 endpoints), -22.0 ps at TT (72), -31.5 ps at FF
+  (257); second pass -20.1, -28.8 and -41.2. The worst are the
+  feedthrough's input paths and scan paths into its out_data registers.
+- Static drop passes: VDD 1.65% and VSS 2.13% (3.39% and 2.03%), so the
+  M8 straps close the grid's miss.
+- The deck's DRC is clean and every net is annotated and connected; the
+  18 M3 violations are the routing check's misses and two LVS shorts.
+- Port skew 87.3 ps at SS (219 of 1,174 port registers over 58.8 ps),
+  75.0 at TT, 68.3 at FF: the feedthrough's out_data registers, behind its
+  output clock gate and a three-level sub-tree, arrive late. The tree
+  step's estimate had them within -44.4 .. +50.0 ps. The second balance
+  did not hold on routed wires.
+- Clock slew 60.25 ps at TT on one pin against 60 (53.2 ps before).
+- Electrical: 141 slew pins at SS, the scan-out buffers of chains 14 and 15
+  at 111.8 and 106.2 fF, scan_in[4] and [5] without a port buffer. This
+  pass's flow predates the port-buffer and margin fix of commit 4960b22.
+
+Excerpt of the run's output (items cut at 120 characters)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 65 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 76 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  crossings    6 of 6 items passed, 119 s
+    PASS  bench        15 of 15 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  macros       11 of 11 items passed, 357 s
+    PASS  parasitics   3 of 3 items passed, 400 s
+    OPEN  lvs          6 of 7 items passed, 400 s
+    OPEN  electrical   0 of 13 items passed, 401 s
+    OPEN  slack        35 of 42 items passed, 403 s
+    PASS  corners      11 of 11 items passed, 403 s
+    PASS  rtl          6 of 6 items passed, 686 s
+    PASS  power        4 of 4 items passed, 911 s
+    PASS  drc          3 of 3 items passed, 946 s
+    FAIL  ir           2 of 3 items passed, 1067 s
+    PASS  mutants      2 of 2 items passed, 1090 s
+    PASS  gatesim      22 of 22 items passed, 1252 s
+    OPEN  routing      4 of 8 items passed, 1447 s
+    PASS  exceptions   3 of 3 items passed, 1611 s
+    FAIL  clocks       11 of 16 items passed, 1611 s
+    PASS  constrained  19 of 19 items passed, 1612 s
+    PASS  sdc          23 of 23 items passed, 1613 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 6 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mikkeli_fde (not signed off): 23 passed; failed: ir, clocks; open: routing, lvs, slack, electrical; not app
+
+Sign-off's figures are in runs/signoff.csv (written by the run's
+``--record``). Every failing item is a row of signoff/pending with this
+pass's figure. The IR row is gone, since nothing fails under it.
+
+Own scripts on 6_final
+----------------------
+
+- ``make scan-shift``: SCAN SHIFT PASS, every chain (on 6_final.v).
+- ``make slvt-share``: 8.0% of 118,898 logic cells.
+- ``make clock-report``: clk at WC 385.3 .. 530.5 ps, mean 443.2, skew
+  145.2 ps over 16,131 registers; port registers -46.0 .. +87.3 ps. At BC
+  skew 106.8 ps, port registers -31.0 .. +68.3 ps.
+- ``make bus-plan-slack``: FAIL. Every segment meets setup; hold misses on
+  the return bus east half (-16.5 ps at BC) and the feedthrough north half
+  (-30.2 ps at BC).
+- check_floorplan (scripts/check_floorplan.tcl on 3_place.odb): every
+  check passed.
+- Views: do-generate_abstract once for each corner, each in a session of
+  its own (mikkeli_fde.lef, mikkeli_fde_WC.lib, mikkeli_fde_BC.lib).
+
+The picture is the finished layout written as DEF
+(``scripts/layout_picture.py --no-power``).
+
+.. image:: routed-third-pass.png
+
 What was not run
 ----------------
 
-Detailed routing, finish, GDS and sign-off of this pass: its detailed
-routing needs most of the machine's memory (the second pass held 34 to
-40 GB on 14 threads) and could not run beside the second pass's. Whether
-the lighter M2 shortens detailed routing is not known yet.
+- Buffering or sizing after routing. This flow's detailed router routes
+  every net again whatever changed, so such repairs cost a whole routing
+  run. Hold and the port skew need the next pass.
+- The scan-port buffers and repair margins of commit 4960b22: they were
+  checked on a placement and a tree of this pass's synthesis (scan shift
+  PASS on both), not routed.
+- ``make signoff`` as one command.
