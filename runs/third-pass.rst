@@ -142,7 +142,14 @@ SIGNOFF FAIL, 23 checks passed. Against the second pass:
   75.0 at TT, 68.3 at FF: the feedthrough's out_data registers, behind its
   output clock gate and a three-level sub-tree, arrive late. The tree
   step's estimate had them within -44.4 .. +50.0 ps. The second balance
-  did not hold on routed wires.
+  did not hold on routed wires. Read at WC on the tree's database
+  (placement estimates) and on 6_final with its SPEF: the gate's clock
+  pin comes 40 ps later (348.9 to 389.0 ps). Most of that is the one-load
+  net from the gate's leaf buffer clkbuf_leaf_17_clk, 8.3 fF estimated and
+  15.2 fF routed, so that buffer's fall delay goes from 65.4 to 114.8 ps.
+  The sub-tree after the gate adds 9 ps more, and an ungated register
+  such as u_tag_pool.group_taken[2] comes 18 ps earlier (494.3 to
+  476.1 ps).
 - Clock slew 60.25 ps at TT on one pin against 60 (53.2 ps before).
 - Electrical: 141 slew pins at SS, the scan-out buffers of chains 14 and 15
   at 111.8 and 106.2 fF, scan_in[4] and [5] without a port buffer. This
