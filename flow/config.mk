@@ -88,7 +88,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold is repaired after the tree on placement parasitics with this margin (ps). With 15, the third pass
 # stood at +6.8 ps there and at -31.5 ps at FF after routing (-56.3 ps in the flow's view with the scan
 # enable free): the routed clock reached the feedthrough's out_data registers up to 87 ps after the mean.
-export HOLD_SLACK_MARGIN = 50
+# A trial tree with 50 inserted 20,210 hold buffers (+10.5% area, against 1,990) and still ended at
+# -6.3 ps, so the margin stays at 15 and the late registers need a change to the tree instead.
+export HOLD_SLACK_MARGIN = 15
 # Leaf nets are split until their loads span at most 30 um (flow/cts_split.tcl). On the routed pass's tree
 # with placement estimates, a span of 35 um took the worst register clock slew from 190 to 51 ps and the
 # clock pins over 45 ps from 1,338 to 28; routed wires read about a fifth slower.

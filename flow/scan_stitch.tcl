@@ -76,7 +76,7 @@ if {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf} {
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             [$inst findITerm SI] disconnect
-        } elseif {[string match scan_out_buffer_* [$inst getName]] || [string match scan_in_buffer_* [$inst getName]]} {
+        } elseif {[string match scan_out_buffer_* [$inst getName]]} {
             odb::dbInst_destroy $inst
         }
     }
@@ -110,23 +110,6 @@ proc port_net {block name} {
     return $net
 }
 
-# A buffer beside a scan port, in the core next to the port's pin; legalisation finds its place. At the
-# second pass the chains' output buffers sat at the chains' last flops and drove the wire to the west
-# edge themselves, so the routed wire of chains 14 and 15 loaded them with 104 to 105 fF (at most
-# 92.16), and the port wires of chains 4 and 5 were short enough that repair left them with no buffer.
-proc port_buffer {block port name} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set width [[$buffer getMaster] getWidth]
-    set height [[$buffer getMaster] getHeight]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
-
 # A chain must not end on a synchronizer's first stage, which would sample scan_out's load
 proc stitch {block flops first_chain chains} {
     set flops [lsort -integer -index 1 $flops]
@@ -141,17 +124,7 @@ proc stitch {block flops first_chain chains} {
         }
         set index [expr {$first_chain + $chain}]
 
-        set in_buffer [port_buffer $block "scan_in\[$index\]" "scan_in_buffer_$index"]
-        [$in_buffer findITerm A] connect [port_net $block "scan_in\[$index\]"]
-        set net_name "scan_in_buffer_${index}_net"
-        set old_net [$block findNet $net_name]
-        if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
-            odb::dbNet_destroy $old_net
-        } elseif {$old_net ne "NULL"} {
-            set net_name "${net_name}_restitched"
-        }
-        set previous [odb::dbNet_create $block $net_name]
-        [$in_buffer findITerm Y] connect $previous
+        set previous [port_net $block "scan_in\[$index\]"]
         foreach name $names {
             set inst [$block findInst $name]
             [$inst findITerm SI] connect $previous
@@ -166,9 +139,12 @@ proc stitch {block flops first_chain chains} {
 
         set last [$block findInst [lindex $names end]]
         set last_net [[$last findITerm QN] getNet]
-        set buffer [port_buffer $block "scan_out\[$index\]" "scan_out_buffer_$index"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
         [$buffer findITerm A] connect $last_net
         [$buffer findITerm Y] connect $out_net
+        set box [$last getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
         puts "Scan chain $index: [llength $names] flops"
     }
 }
@@ -177,12 +153,6 @@ stitch $block [dict get $domains clk] 0 16
 stitch $block [dict get $domains mgmt_clk] 16 1
 if {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf} {
     remove_unloaded_buffers $block
-    # and the old input buffers' nets, left with no pin
-    foreach net [$block getNets] {
-        if {[string match scan_in_buffer_* [$net getName]] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-            odb::dbNet_destroy $net
-        }
-    }
 }
 
 # Tie cells left without a load

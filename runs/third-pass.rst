@@ -153,7 +153,7 @@ SIGNOFF FAIL, 23 checks passed. Against the second pass:
 - Clock slew 60.25 ps at TT on one pin against 60 (53.2 ps before).
 - Electrical: 141 slew pins at SS, the scan-out buffers of chains 14 and 15
   at 111.8 and 106.2 fF, scan_in[4] and [5] without a port buffer. This
-  pass's flow predates the port-buffer and margin fix of commit 4960b22.
+  pass's flow predates the repair margins of commit 4960b22.
 
 Excerpt of the run's output (items cut at 120 characters)::
 
@@ -224,7 +224,28 @@ What was not run
 - Buffering or sizing after routing. This flow's detailed router routes
   every net again whatever changed, so such repairs cost a whole routing
   run. Hold and the port skew need the next pass.
-- The scan-port buffers and repair margins of commit 4960b22: they were
-  checked on a placement and a tree of this pass's synthesis (scan shift
-  PASS on both), not routed.
+- The repair margins of commit 4960b22, which are not routed yet. See
+  "Trial tree after this pass" below for its scan-port buffers, taken out
+  again.
 - ``make signoff`` as one command.
+
+Trial tree after this pass
+--------------------------
+
+From this pass's synthesis, the flow of commit 22bffda ran through the
+tree on six threads. It had the repair margins and scan-port buffers of
+commit 4960b22 and a hold margin of 50 ps in place of 15. It was stopped at
+global routing, and both changes were taken back:
+
+- Hold repair with the 50 ps margin inserted 20,210 hold buffers (+10.5%
+  area; 1,990 with 15 in this pass) and still ended at -6.3 ps on
+  placement parasitics.
+- Setup after the tree's repair was -257.0 ps (+61.7 in this pass). The
+  worst path is scan_in[15] to its chain's first flop. The new buffer
+  beside the port, upsized to BUFx16f, drove the whole wire to the flop
+  unrepaired: 87.8 fF, 1,597.7 ps of slew, 529.6 ps of wire, -309.7 ps
+  at WC. Before that commit, repair had buffered the same wire from the
+  port. Why repair left the buffer's net alone was not found. The buffer
+  and its net are made with odb, as were the leaf-split copies that once
+  crashed repair.
+

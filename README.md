@@ -36,9 +36,11 @@ late); one clock pin at 60.25 ps against 60 at TT; slew (141 pins at SS),
 the scan-out buffers of chains 14 and 15 at 111.8 and 106.2 fF, two
 unbuffered scan inputs; 18 M3 violations between signals and grid via
 stacks (two of them LVS shorts). Each miss is a row of `signoff/pending`
-with its figure. The flow since gives each scan port a buffer beside its
-pin and repairs with the 20% margins (commit 4960b22), checked through the
-tree on this pass's synthesis but not routed.
+with its figure. The flow since repairs with the 20% slew and capacitance margins in its
+own repair steps (commit 4960b22), not yet routed. The scan-port buffers of
+that commit were taken out again: on a trial tree of this pass's
+synthesis, the buffer at scan_in[15] drove the whole wire to its chain's
+first flop unrepaired (87.8 fF, 1.6 ns of slew), -309.7 ps of setup.
 
 RTL freeze: the RTL of commit da99318, unchanged since, is frozen from the
 commit that adds this paragraph on. From here an RTL change needs a reason
