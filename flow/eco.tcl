@@ -13,9 +13,10 @@
 #   5. reports on the same parasitics (the wires have not changed) and writes the swaps to
 #      5_4_eco_swaps.txt. This session's database is not written: extraction and the global router's
 #      incremental mode rewrite wires here (on the third pass, written as it was, 288 nets had lost
-#      their wires and the others their patches, with 31,438 M2 minimum-area markers at sign-off).
-#      flow/eco_apply.tcl then makes the swaps on the routed database in a session of its own, checks
-#      that no wire changed, and writes 5_4_eco.odb, which the Makefile puts in place of 5_route.odb.
+#      their wires and every other wire had changed its encoding, with 31,438 M2 minimum-area markers
+#      at sign-off). flow/eco_apply.tcl then makes the swaps on the routed database in a session of its
+#      own and writes 5_4_eco.odb, flow/eco_wires_check.tcl checks that no wire changed, and the
+#      Makefile puts 5_4_eco.odb in place of 5_route.odb.
 # Placement, fill and wires are not touched. Misses that need buffers or larger cells stay for the
 # next routing run.
 source $::env(SCRIPTS_DIR)/load.tcl
