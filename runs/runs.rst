@@ -182,6 +182,16 @@ placement parasitics. Area is standard cells and macros.
      - 18 on M3 after round 7; deck clean
      - 15,829.5 cells (sign-off)
 
+   * - trial tree after the third pass, six threads (record "Third pass")
+     - fc0d724 RTL, flow of 22bffda (scan-port buffers, hold margin 50)
+     - clock tree; both changes taken back in 7a96e2b
+     - -257.5 (tree)
+     - -0.67 (tree)
+     - -7.3 (tree)
+     - not run
+     - not run
+     - +10.5% from 20,210 hold buffers
+
 Detailed routing of the unbalanced tree's global route was stopped in its
 first round at 54,069 violations (``first-full-pass.rst``). Hold before the
 tree is with ideal clocks and means little. The routed pass and its sign-off run are in the record "First full pass:

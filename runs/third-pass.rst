@@ -249,3 +249,19 @@ global routing, and both changes were taken back:
   and its net are made with odb, as were the leaf-split copies that once
   crashed repair.
 
+The tree step's log (4_1_cts.log) for the trial::
+
+    Clock gates moved: 108 of 156; registers from 417.9 to 523.5 ps, ungated mean 468.3 ps
+    Leaf nets over 30 um: 232 of 1825, split with 521 copies of their leaf buffers
+    Clock gates moved: 98 of 156; registers from 432.7 to 538.5 ps, ungated mean 478.1 ps
+    [INFO RSZ-0032] Inserted 20210 hold buffers.
+    tns max -673.29
+    wns max -257.50
+    worst slack min -7.26
+
+The picture is the trial's tree database written as DEF
+(``scripts/layout_picture.py --no-power``): cells, macros and the tree,
+without signal wires.
+
+.. image:: trial-tree-after-third-pass.png
+
