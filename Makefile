@@ -58,11 +58,38 @@ finish: $(if $(filter 1,$(ECO)),eco,route)
 	$(ORFS) finish
 
 # Hand-off views: abstract LEF and a Liberty model for each corner, each corner in a session of its own,
-# because a session with both loaded gives the fast model the slow clock-to-output delays. The kit has
-# one set of extraction rules, so one SPEF (6_final.spef) serves both corners.
+# because a session with both loaded gives the fast model the slow clock-to-output delays. Each session
+# reads the final database through links in a folder of its own, with the final constraints less their
+# set_driving_cell lines: write_timing_model counts the clock port's driving cell into every arc, and
+# the chip's own drivers stand in for them. The kit has one set of extraction rules, so one SPEF
+# (6_final.spef) serves every corner.
+VIEWS_DIR = build/views
+WC_VIEW_LIBS = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+BC_VIEW_LIBS = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+TC_VIEW_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+
 views: finish
-	$(ORFS) do-generate_abstract CORNERS=WC CORNER=WC
-	$(ORFS) do-generate_abstract CORNERS=BC CORNER=BC
+	$(MAKE) --no-print-directory $(FLOW)/mikkeli_fde_WC.lib $(FLOW)/mikkeli_fde_BC.lib
+
+$(VIEWS_DIR)/mikkeli_fde_%.lib: $(FLOW)/6_final.odb $(FLOW)/6_final.sdc $(FLOW)/6_final.spef
+	rm -rf $(VIEWS_DIR)/$*
+	mkdir -p $(VIEWS_DIR)/$*
+	ln -s $(abspath $(FLOW))/6_final.odb $(abspath $(FLOW))/6_final.spef $(VIEWS_DIR)/$*/
+	grep -c '^set_driving_cell ' $(FLOW)/6_final.sdc
+	grep -v '^set_driving_cell ' $(FLOW)/6_final.sdc > $(VIEWS_DIR)/$*/6_final.sdc
+	! grep -q 'set_driving_cell' $(VIEWS_DIR)/$*/6_final.sdc
+	$(ORFS) do-generate_abstract CORNERS=$* CORNER=$* '$*_LIB_FILES=$($*_VIEW_LIBS)' \
+	    RESULTS_DIR=$(VIEWS_DIR)/$* LOG_DIR=$(VIEWS_DIR)/$*/logs \
+	    REPORTS_DIR=$(VIEWS_DIR)/$*/reports OBJECTS_DIR=$(VIEWS_DIR)/$*/objects
+	cp $(VIEWS_DIR)/$*/mikkeli_fde_$*.lib $@
+
+# The abstract comes from the slow corner's session
+$(FLOW)/mikkeli_fde_WC.lib: $(VIEWS_DIR)/mikkeli_fde_WC.lib
+	cp $< $@
+	cp $(VIEWS_DIR)/WC/mikkeli_fde.lef $(FLOW)/mikkeli_fde.lef
+$(FLOW)/mikkeli_fde_BC.lib: $(VIEWS_DIR)/mikkeli_fde_BC.lib
+	cp $< $@
+$(FLOW)/mikkeli_fde.lef: $(FLOW)/mikkeli_fde_WC.lib
 
 # The ECO's footprint check, on pairs of the kit's cells read from its LEF: threshold-voltage versions
 # must pass, other sizes and cells must be refused

@@ -1,7 +1,6 @@
 # Hand-off views for chip integration
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TYPICAL = $(HANDOFF_DIR)-typical
 HANDOFF_TESTS = $(HANDOFF_DIR)-tests
 HANDOFF_FLOW_VIEWS = 6_final.gds 6_final.spef mikkeli_fde.lef mikkeli_fde_WC.lib mikkeli_fde_BC.lib
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FLOW_VIEWS) mikkeli_fde_TC.lib mikkeli_fde.v mikkeli_fde_pg.v \
@@ -28,15 +27,10 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FLOW_VIEWS)): $(HANDOFF_DIR)/%: $(FLOW)/%
 	cp $< $@
 
 # Sign-off also times a typical corner, so the typical model is written as `make views` writes the
-# others, in a session of its own. Its session reads the final database through links, so that
-# nothing is written into the flow's folder.
-$(HANDOFF_DIR)/mikkeli_fde_TC.lib: $(FLOW)/6_final.odb $(FLOW)/6_final.sdc $(FLOW)/6_final.spef
-	mkdir -p $(HANDOFF_TYPICAL) $(@D)
-	for view in $(notdir $^); do ln -sf $(abspath $(FLOW))/$$view $(HANDOFF_TYPICAL)/$$view; done
-	$(ORFS) do-generate_abstract CORNERS=TC CORNER=TC 'TC_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    RESULTS_DIR=$(HANDOFF_TYPICAL) LOG_DIR=$(HANDOFF_TYPICAL)/logs \
-	    REPORTS_DIR=$(HANDOFF_TYPICAL)/reports OBJECTS_DIR=$(HANDOFF_TYPICAL)/objects
-	cp $(HANDOFF_TYPICAL)/mikkeli_fde_TC.lib $@
+# others, in a session of its own
+$(HANDOFF_DIR)/mikkeli_fde_TC.lib: $(VIEWS_DIR)/mikkeli_fde_TC.lib
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_DIR)/mikkeli_fde.v $(HANDOFF_DIR)/mikkeli_fde_pg.v &: $(FLOW)/6_final.odb scripts/handoff_netlist.tcl
 	mkdir -p $(@D)
