@@ -126,8 +126,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export DETAILED_ROUTE_END_ITERATION = 7
 
 # The flow's own repair at global route stays off (in the first full pass its incremental reroute ran
-# for over 35 minutes in congested pin channels). flow/grt_post.tcl balances the clock gates again and
-# repairs on the global route's parasitics instead, now that global routing ends without overflow.
+# for over 35 minutes in congested pin channels). flow/grt_post.tcl repairs on the global route's parasitics
+# instead, now that global routing ends without overflow.
 # Margins against the extracted wires: on the third pass the global route read setup 47 ps better per
 # path than the SPEF (median of the 100 worst paths) and hold within 7 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -135,7 +135,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 export GRT_SETUP_MARGIN ?= 45
 export GRT_HOLD_MARGIN ?= 15
 export GRT_SETUP_ITERATIONS ?= 3000
-export PRE_DETAIL_ROUTE_TCL = flow/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Capacity taken off each layer for global routing (flow/grt_layers.tcl), in place of the platform's 0.25
 # on every layer, set only for global routing so that placement keeps the platform's figure

@@ -101,6 +101,16 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 # hold in full
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+# Repair buffer trees that take a failing path the long way round are rebuilt from their nets
+# (flow/chain_remove.tcl): on the fourth pass's tree database two such trees held the worst path at
+# -77.5 ps on placement estimates, and +12.9 ps with their 11 buffers taken out
+source [file join [file dirname [info script]] chain_remove.tcl]
+if {[chain_remove 0] > 0} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+}
 # The kit's hold buffers (HB*) give far more delay per cell than BUFx2, but the pattern that bars the
 # weak cells for congestion (*xp*) bars them too
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]

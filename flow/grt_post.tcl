@@ -1,17 +1,22 @@
-# Repair and balance on the global route's wires
+# Repair on the global route's wires
 # On the third pass the placement estimates read setup about 100 ps better per path than the extracted
 # wires, mostly on long nets that the router takes around the macros, and the feedthrough gate's clock
 # net at 8.3 fF against 14.3 fF from the global route and 15.2 fF routed (record "RC correlation:
 # placement and global-route estimates against the routed SPEF"). Timing is repaired here on the
-# global route's parasitics, with margins for the error left against the extracted wires, and the clock
-# gates are balanced again on the same wires.
+# global route's parasitics, with margins for the error left against the extracted wires.
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
-puts "Global route, before repair and balance"
+puts "Global route, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Repair buffer trees that take a failing path the long way round are reported (flow/chain_remove.tcl).
+# They are taken out at the tree step; taken out here inside an incremental route, 59 buffers of two
+# ordinary fanout trees (under the bars now in force) stopped the router with GRT-0703.
+source [file join [file dirname [info script]] chain_remove.tcl]
+chain_remove $::env(GRT_SETUP_MARGIN) 0
 
 # Slew, capacitance, setup over every failing endpoint, then hold. The incremental routes may end with a
 # little overflow, which detailed routing clears; mirroring here moved 43,248 cells and left the
@@ -21,33 +26,40 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
-    -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+# Setup with its margin over every failing endpoint, then hold. Hold repair keeps the setup margin too:
+# without it, in a trial from the fourth pass's tree database, two hold buffers on the ft_in_valid port
+# net took the feedthrough gate's enable from +97 to -65 ps of setup on these parasitics, while the
+# registers that needed them read +73 ps of hold.
+proc grt_timing_repair {} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+        -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+}
+grt_timing_repair
+
+# Slew and capacitance once more, since the timing repairs resize and buffer after the first slew
+# repair (on the fourth pass 113 pins ended over the slew limit, the worst of them already over here),
+# and setup and hold after it, since its buffers speed long wires up: in the same trial a wire buffer
+# that it added left a hold path at -15.3 ps.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_again.rpt
+grt_timing_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-
-# Clock gates balanced last: after their clock pins move within an incremental route, the resizer stops
-# with EST-0104 (inconsistent parasitics state), so no repair follows
-estimate_parasitics -global_routing
-set ::balance_report_later 1
-global_route -start_incremental
-source [file join [file dirname [info script]] cts_balance.tcl]
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
-estimate_parasitics -global_routing
-lassign [clock_arrivals $block] ungated gated
-set all $ungated
-dict for {name times} $gated { lappend all {*}$times }
-puts [format "Clock gates moved: %d of %d; registers from %.1f to %.1f ps, ungated mean %.1f ps" $moved \
-    [dict size $gated] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $ungated]]
 puts "Placement violations: [check_placement -verbose]"
 global_connect
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 
-puts "Global route, after repair and balance"
+# The clock gates are not balanced again here. On the fourth pass that balance gained 2 ps at the port
+# registers and cost 60 ps of hold, and once clock pins had moved within an incremental route the
+# resizer stopped with EST-0104, so no repair could follow it in the same session.
+estimate_parasitics -global_routing
+puts "Global route, after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
