@@ -44,10 +44,12 @@ ci-flow:
 # Whole sign-off, outside CI: the block rebuilt to GDS and views, the command's every check, then our own
 # scripts. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
+# The run's figures go to runs/signoff.csv (--record).
 signoff: finish views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	for target in four-state scan-shift clock-report slvt-share bus-plan-slack check-floorplan; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	for target in four-state scan-shift clock-report slvt-share bus-plan-slack bus-layers check-floorplan \
+	    latency latency-netlist; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
