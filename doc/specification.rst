@@ -646,12 +646,12 @@ nearest leaf of the ungated register tree, so the macro is clocked one gate
 delay after the registers beside it (flow/cts_post.tcl). The gate is sized
 up to ICGx4, because an ICGx1 takes over 100 ps into the macro's 25 fF clock
 pin. Left where the tree builder put them, on the root net, the gates had
-clocked the macros up to 440 ps after the registers. Before routing, clock
-and signal wires are estimated with the per-micron values of flow/rc.tcl,
-taken from the routed wires of the third pass (record "RC correlation:
-placement and global-route estimates against the routed SPEF"). Clock nets
-are routed on M4 to M7, the inner nets of the tree with a double-spacing
-rule.
+clocked the macros up to 440 ps after the registers. Before routing, signal
+wires are estimated with the per-micron values of flow/rc.tcl, taken from
+the routed wires of the third pass (record "RC correlation: placement and
+global-route estimates against the routed SPEF"), and clock wires with M5's
+values. Clock nets are routed on M4 to M7, the inner nets of the tree with a
+double-spacing rule.
 
 The tree builder does not balance a gated branch against the ungated
 registers. After the tree, each gate's clock input first moves to the
@@ -958,8 +958,7 @@ Implementation rules
      - Rails on M1 and M2, horizontal straps on M8 (drawn after pdngen, see
        the power grid) and vertical straps on M9.
    * - Clock routing
-     - Double spacing on the inner nets; estimated before routing with the
-       values that the routed wires of the third pass gave.
+     - Double spacing on the inner nets; estimated on M5 before routing.
    * - Timing corners
      - Setup at SS 0.63 V 100 C with 5% OCV, hold also at FF.
    * - Routed ECO
