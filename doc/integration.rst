@@ -448,7 +448,10 @@ and checks that each one is there, not empty and of its kind.
    * - Liberty, slow corner
      - ``mikkeli_fde_WC.lib``, 0.63 V, 100 C
      - ``write_timing_model`` on the final database with ``6_final.spef``
-       and ``6_final.sdc``, in a session of its own
+       and ``6_final.sdc`` less its ``set_driving_cell`` lines, in a session
+       of its own. With them, the clock port's driving cell added about
+       32 ps to every arc (compared on the fourth pass's database), so the
+       chip's own clock driver would have been counted twice.
    * - Liberty, fast corner
      - ``mikkeli_fde_BC.lib``, 0.77 V, 0 C
      - The same, in a second session. One session with both corners loaded
