@@ -103,9 +103,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 # Repair buffer trees that take a failing path the long way round are rebuilt from their nets
 # (flow/chain_remove.tcl): on the fourth pass's tree database two such trees held the worst path at
-# -77.5 ps on placement estimates, and +12.9 ps with their 11 buffers taken out
+# -77.5 ps on placement estimates, and +12.9 ps with their 11 buffers taken out. Every such tree is
+# taken out, on a failing path or not, since the repairs after global routing only resize along them.
 source [file join [file dirname [info script]] chain_remove.tcl]
-if {[chain_remove 0] > 0} {
+if {[chain_remove 0 1 all] > 0} {
     estimate_parasitics -placement
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     estimate_parasitics -placement

@@ -116,3 +116,22 @@ its repair. Slack is from the flow's own reports at SS (setup) and FF
        (drv_dsp_valid) to +50.5 ps, the only one beyond the window.
      - This is the release's flow. Its tree and global route came out the
        same as the release run's (compared by the logs' figures)
+   * - E: trial B's placement, M5's clock values, and every detour tree
+       taken out at the tree step, on a failing path or not (commit after
+       the release), beside the release run's detailed routing
+     - The worst path of trial D's global route ran from drive 12's
+       score_take[13] through six wire buffers (about 400 ps at SS) out to
+       chain 13's scan-out buffer at x = 2.3 um and back to its own load at
+       x = 443.9 um. Of every net a repair buffer drives (76,736 loads
+       checked in 10 s), 12 trees on trial D's tree database were detours,
+       11 of them from registers 0.3 to 4.4 um from the load they reach
+       through 270 to 830 um of buffers. With the 14 trees of its own tree
+       step (83 buffers) taken out: the tree step ended at +1.7 ps of setup,
+       TNS 0, +9.6 ps of hold, with 1,656 hold buffers (trial D: -87.3 ps,
+       -3.18 ns, 3,438). Global route before repair: -0.3 ps (TNS -0.3 ps)
+       and -49.3 ps, no detour tree left; after repair +45.6 ps and
+       +15.0 ps, TNS 0, one pin over the slew limit (the same clock gate's
+       SE, 326.0 ps). Port registers at SS on its global route: -59.1
+       (drv_dsp_valid) to +52.9 ps.
+     - Yes, in the commit after the release: judged at global route, not
+       routed. Release 1.0 does not have it
