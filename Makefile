@@ -6,6 +6,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/checks.mk \
 	DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) WORK_HOME=build/flow \
 	RESULTS_DIR=$(FLOW) LOG_DIR=$(FLOW)/logs REPORTS_DIR=$(FLOW)/reports OBJECTS_DIR=$(FLOW)/objects
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+# Sessions of the hand-off views, one folder a corner (set before mk/handoff.mk, whose rules name it)
+VIEWS_DIR = build/views
 
 -include mk/verify.mk
 -include mk/scan.mk
@@ -63,7 +65,6 @@ finish: $(if $(filter 1,$(ECO)),eco,route)
 # set_driving_cell lines: write_timing_model counts the clock port's driving cell into every arc, and
 # the chip's own drivers stand in for them. The kit has one set of extraction rules, so one SPEF
 # (6_final.spef) serves every corner.
-VIEWS_DIR = build/views
 WC_VIEW_LIBS = $$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 BC_VIEW_LIBS = $$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 TC_VIEW_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
