@@ -21,9 +21,12 @@ east logic. These have no mid-length station. The in-flight write and read
 requests are registered beside each bank pair instead, and the histogram
 events in front of each bank.
 
-The figures below come from the routed database of the run record "Fourth
-pass" (RTL of commit fc0d724, flow of a21d96e). They will be refreshed from
-the final run.
+The positions in the first table come from the routed database of the run
+record "Fourth pass" (RTL of commit fc0d724, flow of a21d96e). The layers
+and slack come from the release 1.0 run (record "Release 1.0: make signoff
+from a clean checkout", commit 8b8a281), which ran ``make bus-layers`` and
+``make bus-plan-slack`` on its final database; its placement differs from
+the fourth pass's, so the positions are those of the earlier pass.
 
 
 Buses and stations
@@ -134,7 +137,10 @@ the histogram banks (median x = 151 um), so the command word makes much of
 its way east inside the queue and the selector. In the record "Third pass"
 the worst setup path of the sign-off lay inside the queue's head. In the
 fourth pass it is the selection loop (record "Fourth pass", section
-Routed-database ECO). Every station segment meets setup by 183 ps or more.
+Routed-database ECO). In the release 1.0 run every station segment meets
+setup by 244 ps or more. Its worst path runs from
+``u_completion.stage3_drive`` to ``rbus_valid`` (+9.0 ps), the next through
+the selection loop.
 
 Synthesis keeps 22 of the 46 management request bits, because the east
 units use only the low 8 bits of write data. It also merges each bank
@@ -149,10 +155,13 @@ Layers and slack
 Wire lengths are in um, summed over every net on the paths of a segment.
 No bus has wire on M1, M8 or M9. Setup slack is at the slow corner (SS, WC
 libraries), and hold slack is the worst of the slow and fast corners, which
-is the fast corner (FF, BC libraries) on every segment but the in-flight
-return, whose worst hold is at SS. A negative slack is a miss.
+is the fast corner (FF, BC libraries) on every segment but the drive
+completion, whose worst hold is at SS. A negative slack is a miss.
 Segments that end or start at an SRAM macro rest on the macro's
 typical-only Liberty, and their slack figures are estimates (marked e).
+
+.. Table written by scripts/bus_plan_rst.py from the outputs of make bus-layers and make
+   bus-plan-slack in the release 1.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -168,277 +177,279 @@ typical-only Liberty, and their slack figures are estimates (marked e).
      - Setup ps
      - Hold ps
    * - Command bus, west half
-     - 472
-     - 591
-     - 1,082
-     - 361
-     - 451
+     - 344
+     - 464
+     - 1,094
+     - 223
+     - 492
      - 1
-     - 2,958
-     - 836.8
-     - 11.8
+     - 2,619
+     - 849.9
+     - -4.6
    * - Command bus, east half
-     - 2,189
-     - 2,769
-     - 7,124
-     - 4,373
-     - 15,613
-     - 738
-     - 32,805
-     - 342.7
-     - 38.3
+     - 2,389
+     - 2,702
+     - 6,685
+     - 3,600
+     - 14,840
+     - 1,180
+     - 31,397
+     - 272.5
+     - 20.2
    * - Command credit, east half
-     - 1
-     - 6
-     - 46
-     - 2
-     - 98
-     - 0
-     - 152
-     - 857.3
-     - 55.4
-   * - Command credit, west half
-     - 11
-     - 16
-     - 24
-     - 0
-     - 0
-     - 0
-     - 50
-     - 774.9
-     - 23.1
-   * - Return bus, east half
-     - 242
-     - 302
-     - 901
-     - 466
-     - 2,176
-     - 33
-     - 4,119
-     - 718.1
-     - 36.2
-   * - Return bus, west half
-     - 432
-     - 901
-     - 537
-     - 191
-     - 104
-     - 1
-     - 2,166
-     - 731.9
-     - 9.1
-   * - Return credit, west half
      - 0
      - 1
-     - 6
-     - 22
-     - 111
-     - 0
-     - 140
-     - 804.0
-     - 90.9
-   * - Return credit, east half
-     - 14
-     - 17
-     - 17
-     - 24
-     - 126
-     - 22
-     - 220
-     - 585.4
-     - 25.1
-   * - Management request, west half
-     - 173
-     - 443
-     - 838
-     - 219
-     - 339
      - 2
-     - 2,014
-     - 767.4
-     - 43.2
-   * - Management request, east half
-     - 378
-     - 667
-     - 2,056
-     - 1,424
-     - 3,866
-     - 285
-     - 8,675
-     - 183.2
-     - 22.3
-   * - Management response, east half
-     - 1,151
-     - 1,524
-     - 1,504
-     - 1,497
-     - 7,227
-     - 243
-     - 13,146
-     - 615.2
-     - 30.7
-   * - Management response, west half
-     - 156
-     - 512
-     - 927
-     - 263
-     - 889
-     - 2
-     - 2,749
-     - 592.8
-     - 10.6
-   * - Feedthrough, north half
-     - 431
-     - 2,836
-     - 551
-     - 8,847
-     - 215
-     - 1,588
-     - 14,468
-     - 112.7
-     - 31.0
-   * - Feedthrough, south half
-     - 625
-     - 2,122
-     - 882
-     - 2,831
-     - 621
-     - 276
-     - 7,356
-     - 267.9
-     - 35.0
-   * - In-flight write, east to pairs
-     - 543
-     - 1,562
-     - 1,984
-     - 2,404
-     - 4,147
-     - 673
-     - 11,313
-     - 444.8
-     - 18.1
-   * - In-flight write, pairs to banks
-     - 1,024
-     - 1,586
-     - 4,372
-     - 836
-     - 2,144
-     - 118
-     - 10,080
-     - 523.1 e
-     - 18.3 e
-   * - In-flight read, east to banks
-     - 198
-     - 364
-     - 710
-     - 601
-     - 590
-     - 98
-     - 2,563
-     - 460.6 e
-     - 17.7 e
-   * - In-flight return, banks to east
-     - 1,602
-     - 864
-     - 3,817
-     - 2,390
-     - 6,102
-     - 293
-     - 15,068
-     - 479.5 e
-     - 175.0 e (SS)
-   * - Histogram events, east to banks
-     - 309
-     - 619
-     - 454
-     - 237
-     - 758
-     - 23
-     - 2,401
-     - 603.8
-     - 16.0
-   * - Histogram read data, to station
-     - 840
-     - 938
-     - 497
-     - 454
-     - 4,336
-     - 41
-     - 7,106
-     - 618.5
-     - 30.7
-   * - Dispatch, buffer to pins
-     - 1,780
-     - 760
-     - 2,751
-     - 405
-     - 1,576
-     - 67
-     - 7,339
-     - 302.2
-     - 37.3
-   * - Dispatch ready, pin to buffer
-     - 62
-     - 20
-     - 15
-     - 26
+     - 1
      - 35
      - 0
-     - 158
-     - 224.1
-     - 34.4
-   * - Drive completion, pins to input
-     - 640
-     - 175
-     - 1,294
-     - 291
-     - 1,689
-     - 48
-     - 4,136
-     - 169.4
-     - 40.4
-   * - Drive completion ready
-     - 2
-     - 2
-     - 29
-     - 19
-     - 94
+     - 40
+     - 921.9
+     - 29.2
+   * - Command credit, west half
+     - 14
+     - 13
+     - 15
      - 0
-     - 147
-     - 284.6
-     - 105.5
-   * - Drive credit, pins to drives
-     - 146
-     - 70
-     - 143
-     - 17
-     - 6
+     - 0
+     - 0
+     - 42
+     - 821.1
+     - 18.2
+   * - Return bus, east half
+     - 286
+     - 320
+     - 703
+     - 536
+     - 2,164
+     - 21
+     - 4,030
+     - 702.5
+     - 14.6
+   * - Return bus, west half
+     - 419
+     - 853
+     - 476
+     - 175
+     - 109
+     - 7
+     - 2,039
+     - 808.1
+     - 18.3
+   * - Return credit, west half
+     - 1
+     - 1
+     - 11
+     - 7
+     - 106
+     - 0
+     - 126
+     - 911.8
+     - 50.1
+   * - Return credit, east half
      - 9
-     - 390
-     - 194.0
-     - 52.2
-   * - Congestion, pins to drives
-     - 499
-     - 710
-     - 883
-     - 1,065
-     - 188
      - 29
-     - 3,375
-     - 184.6
-     - 41.9
+     - 30
+     - 25
+     - 104
+     - 22
+     - 218
+     - 535.4
+     - 13.8
+   * - Management request, west half
+     - 141
+     - 401
+     - 762
+     - 168
+     - 335
+     - 0
+     - 1,808
+     - 791.6
+     - 45.1
+   * - Management request, east half
+     - 601
+     - 649
+     - 1,887
+     - 1,004
+     - 3,895
+     - 283
+     - 8,319
+     - 244.1
+     - 43.3
+   * - Management response, east half
+     - 896
+     - 1,495
+     - 1,515
+     - 1,918
+     - 7,841
+     - 150
+     - 13,814
+     - 594.7
+     - 24.9
+   * - Management response, west half
+     - 131
+     - 504
+     - 902
+     - 173
+     - 801
+     - 1
+     - 2,512
+     - 605.3
+     - 24.2
+   * - Feedthrough, north half
+     - 398
+     - 2,946
+     - 614
+     - 8,723
+     - 236
+     - 1,956
+     - 14,874
+     - 84.0
+     - 20.1
+   * - Feedthrough, south half
+     - 596
+     - 1,770
+     - 809
+     - 2,135
+     - 558
+     - 571
+     - 6,439
+     - 267.3
+     - 54.5
+   * - In-flight write, east to pairs
+     - 489
+     - 1,542
+     - 2,293
+     - 2,932
+     - 4,125
+     - 1,231
+     - 12,612
+     - 508.1
+     - 30.3
+   * - In-flight write, pairs to banks
+     - 957
+     - 1,354
+     - 4,467
+     - 1,078
+     - 2,539
+     - 125
+     - 10,520
+     - 539.2 e
+     - 13.1 e
+   * - In-flight read, east to banks
+     - 179
+     - 446
+     - 867
+     - 569
+     - 468
+     - 93
+     - 2,621
+     - 450.0 e
+     - 1.1 e
+   * - In-flight return, banks to east
+     - 1,534
+     - 923
+     - 4,060
+     - 2,349
+     - 6,390
+     - 398
+     - 15,653
+     - 488.6 e
+     - 225.5 e
+   * - Histogram events, east to banks
+     - 314
+     - 589
+     - 458
+     - 172
+     - 667
+     - 28
+     - 2,228
+     - 572.1
+     - 15.4
+   * - Histogram read data, to station
+     - 715
+     - 821
+     - 536
+     - 619
+     - 4,521
+     - 36
+     - 7,248
+     - 659.0
+     - 24.9
+   * - Dispatch, buffer to pins
+     - 1,469
+     - 817
+     - 2,825
+     - 222
+     - 1,250
+     - 60
+     - 6,642
+     - 289.3
+     - 27.1
+   * - Dispatch ready, pin to buffer
+     - 10
+     - 63
+     - 25
+     - 8
+     - 96
+     - 0
+     - 202
+     - 171.9
+     - 69.6
+   * - Drive completion, pins to input
+     - 739
+     - 133
+     - 989
+     - 301
+     - 1,923
+     - 17
+     - 4,102
+     - 177.8
+     - 15.6
+   * - Drive completion ready
+     - 10
+     - 17
+     - 18
+     - 1
+     - 96
+     - 1
+     - 143
+     - 346.5
+     - 76.3
+   * - Drive credit, pins to drives
+     - 112
+     - 62
+     - 178
+     - 49
+     - 40
+     - 9
+     - 450
+     - 280.1
+     - 21.7
+   * - Congestion, pins to drives
+     - 460
+     - 1,040
+     - 879
+     - 744
+     - 152
+     - 31
+     - 3,305
+     - 264.8
+     - 26.6
 
 The long runs follow the layer plan. The east halves of the command bus,
 the return bus and the management response, which cross over the macros,
-have about half of their wire on M6 (48%, 53% and 55%). The feedthrough's
-north half is 61% on M5 and 11% on M7. Segments that stay inside the west
+have about half of their wire on M6 (47%, 54% and 57%). The feedthrough's
+north half is 59% on M5 and 13% on M7. Segments that stay inside the west
 logic, such as the west halves, use M2 to M4 for most of their wire.
 
-Every segment meets setup and hold. The worst setup slack is 112.7 ps on
-the feedthrough's north half and the worst hold slack 9.1 ps on the return
-bus west half. The four hold misses of the record "Third pass" (the return
-bus east half, the feedthrough north half, and the in-flight write and read
-requests into the banks) are gone.
+Every segment meets setup; the worst setup slack is 84.0 ps on the
+feedthrough's north half. One segment misses hold: the command bus west
+half, at -4.6 ps at FF on this script's timing, from ``u_ingress.cbus_word``
+to ``u_cbus_station.data_q``. Sign-off reads the same path at -2.5 ps
+(``cbus_word[44]`` to ``data_q[44]``), and it is the pending row
+``slack:hold/*``. The script reads one SPEF for both corners with both
+corners' libraries in one session, where sign-off times each corner alone.
 
 
 Measurement

@@ -8,12 +8,15 @@ south and west edges, and none are on the east edge. The supply enters on
 M9 at the places where we assume the chip's bumps. Inside, 15 SRAM macros
 stand in one row along the south core edge, from x = 52.92 to 294.13 um.
 
-Every measured figure in this note is of the third full pass (route of commit
-64d4f79, ECO of commit 53d1457). Pin positions, supply shapes, bumps, scan
-chains and the abstract were read from that pass's routed database and
-views in build/flow/mikkeli_fde. Timing, clock, IR-drop and sign-off figures
-come from that pass's sign-off run and its run record "Third pass". The block is not signed off, and the
-figures will be refreshed from the final run.
+Pin positions, supply shapes, bumps, scan chains and the abstract were read
+from the routed database and views of the third full pass (route of commit
+64d4f79, ECO of commit 53d1457); the floorplan, the pin placement and the
+grid scripts that set them have the same outcome since (the release run's
+floorplan check passes on the same outline, macros and pins). Timing,
+clock, IR-drop and sign-off figures come from the release 1.0 run (commit
+8b8a281, ``make signoff`` on a clean checkout, run record "Release 1.0:
+make signoff from a clean checkout"). The block is not signed off: three
+small misses stay open (see the open items).
 
 
 Pins
@@ -181,8 +184,8 @@ Clocks and resets
    * - ``clk``
      - 850 MHz (1,176 ps), 100 MHz in scan shift
      - Enters at mid-length and feeds a tree about 270 um each way. At SS the
-       registers see it 385.3 to 530.5 ps after the pin, mean 443.2 ps
-       (skew 145.2 ps over 16,131 registers, 106.8 ps at FF)
+       registers see it 418.3 to 544.6 ps after the pin, mean 480.2 ps
+       (skew 126.3 ps over 16,131 registers, 98.4 ps at FF; release 1.0)
    * - ``mgmt_clk``
      - 100 MHz, asynchronous to ``clk``
      - Clocks only the management side of the control port and scan chain 16
@@ -286,10 +289,11 @@ the hold and advance of its own output register.
 
 The budgets hold at the registers only if the port registers are clocked
 near the mean. They must stay within 5% of the period, 58.8 ps, of the
-registers' mean arrival. In the third pass they span -46.0 to +87.3 ps at
-SS and -31.0 to +68.3 ps at FF, and sign-off counts 219 of 1,174 port
-registers outside the window at SS, 86 at TT and 67 at FF. The late ones
-are the feedthrough's ``out_data`` registers (see the open items).
+registers' mean arrival. In the release 1.0 run sign-off finds the worst
+at 64.4 ps at SS, with two of its 1,173 port registers outside the window,
+the feedthrough's ``skid_valid`` the worst (+64.4 ps); TT and FF are within
+it. The dispatch buffer's ``drv_dsp_valid`` comes early (-59.9 ps at SS on
+our own clock report). See the open items.
 
 
 Power grid
@@ -339,8 +343,8 @@ solved again.
 
 The IR-drop limit is 3% of 0.7 V on each rail (21 mV), and the block takes
 all of it, measured from its own supply pins. The drop in the chip's bumps
-and package adds to it. In the third pass the static drop was 1.65% on VDD
-(11.5 mV) and 2.13% on VSS (14.9 mV), at 40.1 mW for the block.
+and package adds to it. In the release 1.0 run the static drop was 1.47%
+(10.3 mV) at 39.9 mW for the block.
 
 
 Abstract
@@ -486,68 +490,40 @@ paths through them in both Liberty views, are therefore estimates.
 Open items
 ----------
 
-The third pass ended its sign-off run with SIGNOFF FAIL and 23 checks
-passed. Every miss is a row of the pending list (``signoff/pending``) with
-its figure and cause.
+The release 1.0 run ended its sign-off with SIGNOFF FAIL and 25 checks
+passed. Setup at every corner (+9.0 ps at SS), every data pin's slew,
+routing, LVS, DRC, IR drop, clock slew and the scan ports pass. Every miss
+is a row of the pending list (``signoff/pending``) with its figure and
+cause. Two more sign-off items failed only because the release commit still
+held pending rows for setup and slew from the fourth pass, which nothing
+fails any more; those rows are removed.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (third pass)
+     - Figure (release 1.0)
      - Cause as recorded
-   * - Setup, functional mode, SS
-     - -44.2 ps, 74 endpoints, -1.05 ns in all (-91.8 ps and 410 endpoints
-       before the ECO)
-     - Inside the command queue's head (``head_word[155]`` to
-       ``head_word[151]``). The ECO's threshold-voltage swaps had no further
-       move, and closing it needs sizing or buffering before routing.
-   * - Hold
-     - -18.4 ps at SS (2 endpoints), -22.0 ps at TT (72), -31.5 ps at FF
-       (257, -2.60 ns in all)
-     - Input paths from ``ft_in_data`` and scan paths into the
-       feedthrough's ``out_data`` registers, whose clock arrives up to 87 ps
-       after the mean. Hold is repaired on placement parasitics with a 15 ps
-       margin, and the ECO could take only 15 SLVT cells back to LVT.
-   * - Port register skew
-     - 87.3 ps at SS (219 of 1,174 over 58.8 ps), 75.0 ps at TT (86),
-       68.3 ps at FF (67)
-     - The feedthrough's ``out_data`` registers sit behind its output clock
-       gate and a three-level sub-tree, whose routed wires are slower than
-       the tree step's estimates (-44.4 to +50.0 ps there).
-   * - Clock slew
-     - 60.25 ps at TT against 60, on one clock pin
-       (``u_dispatch.u_buffer.g_slot[2].data[12]``)
-     - No cause is recorded. The second pass had 53.2 ps.
-   * - Slew
-     - 141 pins over 320 ps at SS, 53 at TT, 35 at FF
-     - Worst are the scan-out buffers of chains 14 and 15 (0.69 ns at SS)
-       and the completion store's ``write_word`` at TT (0.41 ns). The flow
-       since repairs with 20% slew and capacitance margins (commit
-       4960b22), not yet routed.
+   * - Hold, FF, both modes
+     - -2.5 ps on one endpoint (``u_ingress.cbus_word[44]`` to
+       ``u_cbus_station.data_q[44]``, the command bus's west half); SS
+       +1.4 ps, TT +1.5 ps
+     - The global route's repair left every hold path at +15.0 ps or more;
+       this one's routed wire came about 17.5 ps faster. The routed ECO
+       swaps threshold voltage only and found no SLVT cell on the path.
+   * - Port register skew, SS
+     - 64.4 ps against 58.8, two of 1,173 port registers
+       (``u_feedthrough.skid_valid`` at +64.4 ps)
+     - The tree is balanced on placement estimates; the feedthrough's valid
+       and ready registers come late. The gate balance after global
+       routing, which had held the fourth pass within the window, was
+       dropped for its cost in hold.
    * - Capacitance
-     - 4 pins over at every corner, worst 111.8 and 106.2 fF against
-       92.16 fF
-     - The scan-out buffers of chains 14 and 15 drive the wire to the west
-       edge from the chains' last flops. A buffer beside each scan port
-       (commit 4960b22) left the scan-in wires unrepaired on a trial tree
-       (-309.7 ps of setup at ``scan_in[15]``) and was taken out again.
-   * - Port buffers
-     - ``scan_in[4]`` and ``scan_in[5]`` meet logic with no buffer
-     - The chains are stitched again after the tree, and these two port
-       wires were short enough that repair gave them none.
-   * - Routing
-     - 18 violations, all on M3 (12 spacing, 5 shorts, 1 end-of-line
-       keep-out)
-     - Signals against a grid via stack's M3 pad, mostly the ``scan_enable``
-       leaf nets. The ECO does not route.
-   * - LVS shorts
-     - VDD to ``_060923_`` and ``net12187``, VSS to ``_009671_``,
-       ``_039992_`` and ``net10860``
-     - The M3 shorts under routing
+     - One pin, ``_117748_/Y`` (AOI21x1), 23.48 fF against 23.04 at SS
+     - The repair on the global route keeps a 20% margin there; the routed
+       net came out above it. Both threshold flavours have the same limit.
 
-The README adds that the block is not signed off, that the repair margins of
-commit 4960b22 have not been routed yet, and the record notes that
-``make signoff`` has not run as one command. Two assumptions of this note
-also wait for the chip, namely the bump grid and the SRAM layouts that the
-GDS leaves empty.
+The README adds that the block is not signed off, and the release record
+lists what was not run. Two assumptions of this note also wait for the
+chip, namely the bump grid and the SRAM layouts that the GDS leaves empty.
+

@@ -135,3 +135,171 @@ its repair. Slack is from the flow's own reports at SS (setup) and FF
        (drv_dsp_valid) to +52.9 ps.
      - Yes, in the commit after the release: judged at global route, not
        routed. Release 1.0 does not have it
+
+The release run
+---------------
+
+``make signoff THREADS=14 SIGNOFF_CORES=12`` in a fresh clone of 8b8a281,
+with build/ a link to an empty folder, took 3 h 13 min 44 s of wall clock
+(``/usr/bin/time -v``; 40.9 GB at most) and exited with status 2, since
+``signoff run`` failed and so did one of our own scripts. Stage times from
+the flow's logs (14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures at the end of the stage
+   * - Synthesis (1_2_yosys) and floorplan
+     - 1 min 39 s and 42 s
+     - 112,052 cells at synthesis (sign-off's count)
+   * - Placement
+     - 12 min 3 s
+     - setup +40.0 ps, hold -13.1 ps (placement estimate)
+   * - Tree (flow/cts_post.tcl)
+     - 7 min 36 s
+     - two detour trees taken out (16 buffers); setup -87.3 ps, TNS
+       -3.18 ns; hold +9.6 ps with 3,438 hold buffers
+   * - Global route and its repair
+     - 24 min 24 s
+     - no overflow, 1,128,923 um at the first route; before repair
+       -36.8 ps, TNS -68 ps, hold -26.2 ps, one detour tree reported
+       (chain 13's end); after it +2.3 ps, hold +15.0 ps, TNS 0
+   * - Detailed routing
+     - 1 h 34 min 18 s, 40.9 GB
+     - 38,096 / 3,354 / 2,227 / 33 / 8 / 8 / 0 violations by round
+   * - ECO (threshold-voltage swaps on the extracted wires)
+     - not read
+     - before it setup +9.0 ps, TNS 0, hold -2.5 ps on one endpoint; no
+       swap found (no SLVT cell on the hold path); SLVT 8.2% of 119,895
+       logic cells
+   * - Finish, GDS, views
+     - 6_final.odb at 21:19:43, the GDS at 21:24:46, both views by
+       21:26:56 (57 s each)
+     - the run began at 18:50:32
+   * - ``signoff run -j 12 --record``
+     - 25 min 18 s (report.json at 21:52:14; clocks, its longest group,
+       1,513 s)
+     - SIGNOFF FAIL, 25 passed
+   * - Own scripts
+     - 12 min (the run ended at 22:04:17)
+     - all pass but the bus plan
+
+Lines of the run's output (items cut at 140 characters)::
+
+    FAIL  electrical   7 of 14 items passed, 361 s
+            fail capacitance/func/SS: 1 pins over; worst _117748_/Y 23.48 fF (at most 23.04)
+            fail capacitance/func/TT: 1 pins over; worst _117748_/Y 23.53 fF (at most 23.04)
+            fail capacitance/func/FF: 1 pins over; worst _117748_/Y 23.6 fF (at most 23.04)
+            fail pending/slew/*: nothing fails under the pending row mikkeli_fde:electrical:slew/*: remove the row
+    FAIL  slack        40 of 43 items passed, 365 s
+            fail pending/setup/func/SS: nothing fails under the pending row mikkeli_fde:slack:setup/func/SS: remove the row
+            fail hold/func/FF: -0.002517 ns (at least 0), u_ingress.cbus_word[44]$_DFF_P_/QN to u_cbus_station.data_q[44]$_DFF_P_/D; 1 of
+    PASS  routing      6 of 6 items passed, 907 s
+    PASS  ir           2 of 2 items passed, 968 s
+    PASS  drc          3 of 3 items passed, 990 s
+    PASS  gatesim      22 of 22 items passed, 993 s
+    PASS  mutants      2 of 2 items passed, 1116 s
+    FAIL  clocks       15 of 16 items passed, 1513 s
+            fail port_skew/func/SS/clk: 0.064447 ns (at most 0.0588), u_feedthrough.skid_valid$_SDFFE_PP0P_/CLK at 0.5446, mean 0.4802; 2 of
+    SIGNOFF FAIL mikkeli_fde (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+    FOUR-STATE PASS
+    SCAN SHIFT PASS
+    SLVT share within 35%
+    FAIL command bus, west half: hold slack -4.6 ps at BC
+    Bus layers complete
+    check_floorplan: every check passed on build/flow/mikkeli_fde/3_place.odb
+    LATENCY PASS
+    LATENCY PASS
+
+The elided lines (the shift-mode copies of the capacitance and hold items,
+and the other groups, each PASS) are in the run's log, not committed.
+
+Sign-off's figures, against the fourth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Fourth pass
+     - Release 1.0
+   * - Setup WNS, func, SS / TT / FF
+     - -89.1 ps (72 endpoints) / +154.2 / not read
+     - +9.0 / +209.5 / +251.7 ps
+   * - Hold WNS, SS / TT / FF
+     - +20.7 / +10.2 / -0.9 ps
+     - +1.4 / +1.5 / -2.5 ps (one endpoint)
+   * - Port-register skew at SS
+     - 53.1 ps
+     - 64.4 ps (2 of 1,173 over 58.8)
+   * - Register skew, clock slew
+     - 121.5 ps, 40.9 ps
+     - 126.3 ps, 56.0 ps
+   * - Data pins over the slew limit, SS
+     - 113
+     - 0
+   * - Pins over the capacitance limit
+     - 0
+     - 1 (0.44 fF over)
+   * - Detailed routing violations, LVS, DRC
+     - 0, clean, clean
+     - 0, clean, clean
+   * - Static IR drop, power
+     - 1.76%, 39.9 mW
+     - 1.47%, 39.9 mW
+   * - Cell area, placed cells
+     - 15,950.3 um2, 120,377
+     - 15,953.4 um2, 120,450
+   * - Routed wire
+     - 937,998 um
+     - 935,311 um
+
+Sign-off's figures are in runs/signoff.csv, written by the run's
+``--record`` and copied from the clone.
+
+What is left and why
+--------------------
+
+- Setup closed. The detour trees at the scan chains' ends had held the
+  worst paths since the fourth pass; with the two the tree step found taken
+  out, the global route's repair reached +2.3 ps and the routed wires
+  +9.0 ps (sign-off's worst path, ``u_completion.stage3_drive[2]`` to
+  ``rbus_valid``; the next, +10.5 ps, is drive 12's score_take[13] to drive
+  8's commit_apply through the third detour tree). The third, which the tree step left because it was not on a
+  failing path there, carried the worst path on the global route (drive
+  12's score_take[13]). The commit after the release takes every such
+  tree out (trial E).
+- Hold at FF, -2.5 ps on ``u_ingress.cbus_word[44]`` to
+  ``u_cbus_station.data_q[44]`` (the command bus's west half; our bus plan
+  script reads -4.6 ps there on one SPEF for both corners). The global
+  route's repair left every hold path at +15.0 ps or more; this one's
+  routed wire came about 17.5 ps faster. The ECO had no SLVT cell to take
+  back on it, and the ECO makes no other move.
+- Port skew at SS, 64.4 ps on ``u_feedthrough.skid_valid`` and one more
+  port register. The tree is balanced on placement estimates; without the
+  gate balance after global routing (dropped for its 60 ps hold cost), the
+  late feedthrough registers stay late. Our clock report counts 466 port
+  registers, not the 1,173 that sign-off counts, so it read -59.9 to
+  +47.8 ps at SS and did not see ``skid_valid``.
+- Capacitance, one pin 0.44 fF over on ``_117748_/Y`` (an AOI21x1, limit
+  23.04 fF in both threshold flavours): the repair on the global route
+  keeps a 20% margin there, and the routed net came out above it.
+- Each is a row of signoff/pending. The setup and slew rows of the fourth
+  pass, which the release commit still held, are removed.
+
+Hand-off
+--------
+
+``make handoff`` ran in the same clone after the release run (see below for
+its result).
+
+Not run
+-------
+
+- A second release run with trial E's change, and the change itself to
+  detailed routing.
+- A routed-database ECO that sizes or buffers (for the capacitance pin and
+  the hold endpoint); the stage swaps threshold voltage only.
+- Stitching the scan chains out and back so that they end near the west
+  edge, which would remove the detour trees' cause.

@@ -232,6 +232,66 @@ placement parasitics. Area is standard cells and macros.
      - 0 after round 6; deck clean
      - 15,950.3 cells (sign-off)
 
+   * - release trial A: the fourth pass's tree, repair after global routing without the balance (record "Release 1.0")
+     - fc0d724 RTL, flow of 939045b's first version
+     - global route with repair
+     - -27.7 (global route)
+     - -0.03 (global route)
+     - -15.3 (global route)
+     - 0
+     - not run
+     - 526 hold buffers at the global route
+
+   * - release trial B: calibrated signal and clock wire values, detour trees out at the tree (record "Release 1.0")
+     - fc0d724 RTL, flow of 939045b before its GRT edit
+     - global route, stopped with GRT-0703 removing 59 buffers
+     - -9.2 (tree), -15.7 (global route before repair)
+     - -0.04 (tree)
+     - -1.7 (tree)
+     - 0 before repair
+     - not run
+     - 1,978 hold buffers at the tree
+
+   * - release trial C: trial B's tree, committed repair after global routing (record "Release 1.0")
+     - fc0d724 RTL, flow of 939045b
+     - global route with repair
+     - +47.6 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - not run
+     - 562 + 4 hold buffers; port registers up to +83.1 ps
+
+   * - release trial D: M5 clock values, the release flow (record "Release 1.0")
+     - fc0d724 RTL, flow of 8b8a281
+     - global route with repair
+     - +2.3 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - not run
+     - 3,438 + 701 + 4 hold buffers
+
+   * - release trial E: every detour tree out at the tree (record "Release 1.0")
+     - fc0d724 RTL, flow of 9b6d280
+     - global route with repair
+     - +1.7 (tree), +45.6 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - not run
+     - 1,656 + 697 + 6 hold buffers
+
+   * - release 1.0: make signoff on a clean checkout, 14 threads (record "Release 1.0")
+     - 8b8a281
+     - GDS, views, whole sign-off run (25 checks passed; fails: one hold endpoint, port skew, one capacitance pin, two stale pending rows), routed parasitics
+     - +9.0
+     - 0
+     - +1.4 at SS, -2.5 at FF
+     - 0
+     - 0 after round 6; deck clean
+     - 15,953.4 cells (sign-off)
+
 Detailed routing of the unbalanced tree's global route was stopped in its
 first round at 54,069 violations (``first-full-pass.rst``). Hold before the
 tree is with ideal clocks and means little. The routed pass and its sign-off run are in the record "First full pass:

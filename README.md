@@ -11,7 +11,7 @@ and each drive has a 64-bin latency histogram. It is one flat ASAP7 block,
 transport (north) and the drive-side root complex (south), with 15 SRAM
 macros in a row along the south edge.
 
-![Fourth pass, final routed layout with fill](runs/routed-fourth-pass.png)
+![Release 1.0, final routed layout with fill](runs/routed-release-1.0.png)
 
 The specification is in `doc/`: `specification.rst` (the plan with its
 floorplan, budgets and clocking), `interface.rst` (ports, registers and the
@@ -24,21 +24,32 @@ items).
 
 ## Status
 
-Not signed off. The block has been taken from RTL to GDS four times
-through the committed flow. The fourth pass (record "Fourth pass: repair
-and balance on the global route, scan ports at the edge and split grid
-stacks", RTL of fc0d724, flow of a21d96e; detailed routing 1 h 43 min on
-14 threads, 41.9 GB) ended its whole sign-off run with every failure but
-three covered: detailed routing ended with no violation, LVS is clean,
-port-register skew (53.1 ps against 58.8), clock slew, capacitance and the
-scan ports pass, and hold went from -31.5 ps to -0.9 ps at FF (one scan
-endpoint). Open, each a row of `signoff/pending` with its figure and
-cause: setup -89.1 ps at SS in the selection loop (-44.2 ps in the third
-pass), where a repair buffer chain takes a drive's score register out to a
-load at the west end and back before its neighbour; that one hold endpoint;
-and 113 pins over the slew limit, left by the flow's setup and hold repairs
-on the global route with no slew repair after them. `make signoff` has not
-yet been run as one command from a clean checkout, so there is no release.
+Not signed off. Release 1.0 is commit 8b8a281: `make signoff THREADS=14
+SIGNOFF_CORES=12` ran on it once, from a fresh clone with an empty
+`build/`, from synthesis to GDS, views, the whole `signoff run` and our own
+scripts, in 3 h 13 min 44 s (record "Release 1.0: make signoff from a clean
+checkout", `runs/release-1.0.rst`). Its verdict is SIGNOFF FAIL with 25
+checks passed. Closed in that run: setup at every corner (+9.0 ps at SS),
+every data pin's slew, detailed routing (no violation), LVS, DRC, IR drop
+(1.47%), clock slew (56.0 ps), the scan ports, every scan chain's shift,
+the four-state run, the SLVT share (8.2%), both latency bounds on the RTL
+and the routed netlist, and the floorplan checks. Open, each a row of
+`signoff/pending` with its figure and cause:
+
+- hold -2.5 ps at FF on one endpoint (`u_ingress.cbus_word[44]` to
+  `u_cbus_station.data_q[44]`, the command bus's west half, which the bus
+  plan therefore lists at -4.6 ps);
+- port-register skew 64.4 ps at SS against 58.8, on two of 1,173 port
+  registers (the feedthrough's `skid_valid` the worst);
+- one pin 0.44 fF over its capacitance limit (`_117748_/Y`, 23.48 against
+  23.04 fF).
+
+Three sign-off items also fail only because the release commit still held
+the fourth pass's pending rows for setup and slew, which nothing fails any
+more; those rows are gone since. The commit after the release takes every
+detouring repair buffer tree out at the tree step (trial E of the release
+record: +45.6 ps of setup and +15.0 ps of hold after the global route's
+repair, port registers -59.1 to +52.9 ps there); it has not been routed.
 
 RTL freeze: the RTL of commit da99318, unchanged since, is frozen from the
 commit that adds this paragraph on. From here an RTL change needs a reason
@@ -55,58 +66,50 @@ passes are of fc0d724.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants,goals` on commit 8c71666. Placement
-figures come from the placement stage of commit 8c71666
-(`runs/trial-netlist.rst`), tree and global routing figures from the same
-database taken on with the flows of commits c283890 (global routing) and
-85fa37f (tree). The detailed routing figures come from the global route of
-that tree with the flow of commit 85fa37f (three rounds, wide grid stacks)
-and from the same global route with the grid of commit 6f55f76 rebuilt in
-place (two rounds); both are in `runs/first-full-pass.rst`. Routed figures
-(rows marked routed pass) come from the whole flow and sign-off run of
-commit f16ce33 in the same record; rows marked second pass from the second
-full pass's flow (64d4f79) and sign-off run, in its record; rows marked
-third pass from the third pass's route, ECO (53d1457) and sign-off run, in
-the record "Third pass"; rows marked fourth pass from the fourth pass's flow
-(a21d96e), ECO and sign-off run, in the record "Fourth pass". The table is
-to be refreshed from one `make signoff` run on a clean checkout, which has
-not been made yet.
+Every figure in the table comes from the release 1.0 run (commit 8b8a281,
+`make signoff` on a clean checkout, record "Release 1.0"): the flow's
+stage logs for placement, tree and global routing, the `signoff run` of
+that command for the routed rows, bench, coverage and mutants, and our own
+scripts that it ran. Figures of the earlier passes are in their records.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Dispatch rate, sustained | at least 100 per 100 cycles | 100 | bench `+test=workload` |
-| Drive completion rate, sustained | at least 100 per 100 cycles | 100 | bench `+test=workload` |
-| Command accepted to first dispatch | at most 8 cycles | 6 in every case, on the RTL and on the third pass's synthesised and routed netlists | bench, every run; `make latency`, `make latency-netlist` |
-| Completion accepted to estimate used | at most 8 cycles | 7 in every case, on the same three | bench `+test=latency`, `+test=review`; `make latency`, `make latency-netlist` |
-| Feedthrough latency | exactly 1 cycle | 1 | bench, every run that moves words |
-| Mutants caught (all / control) | 85% / 70% | 86.7% / 90% (26/30, 18/20) | `signoff --only mutants` |
-| Coverage (lines / branches) | 90% / 90% | 100% / 100% | `signoff --only coverage` |
-| Cells | 102,000 planned (the requirements estimate about 51,000) | 102,806 at synthesis (second pass), 112,067 with ABC's area script (third pass); about twice the estimate, as the specification's section Outline explains | `make synth` |
-| Core utilisation at floorplan | 52% | 51.6% | `make floorplan`, `scripts/check_floorplan.tcl` |
-| Outline | 8:1 | 540 x 67.5 um die | `make floorplan` |
-| Setup WNS at SS after placement | -59 ps or better | -0.25 ps | `make place` |
-| Setup WNS at SS after the clock tree | no violation | -79.5 ps, TNS -5.31 ns (placement estimate, commit 85fa37f flow) | `make cts`, `runs/first-full-pass.rst` |
-| Hold WNS after the clock tree | no violation | +11.0 ps, with 4,484 hold buffers | `make cts` |
-| Register clock skew | port registers within 5% of the period of the mean | fourth pass 121.5 ps at SS, 106.8 ps at FF; port registers -17.4 to +46.8 ps at SS (sign-off port skew 53.1 ps, pass); clock slew 40.9 ps (sign-off, pass) | `make clock-report`, `signoff run` |
-| Global routing overflow | none | third pass 0 (1,130,160 um); fourth pass 0 (1,124,000 um) | `make grt`; pass records |
-| Detailed routing | no violation | fourth pass 0 after 7 rounds, 1 h 43 min on 14 threads (third pass 18) | `make route`; fourth pass record |
-| Timing at SS and FF, routed, both modes | no violation | fourth pass setup -89.1 ps at SS (72 endpoints, -3.91 ns), +154.2 ps at TT; hold +20.7 ps at SS, +10.2 ps at TT, -0.9 ps at FF (one endpoint) | `signoff run` |
-| Static IR drop | at most 3% | fourth pass 1.76% | `signoff run` |
-| SLVT share | at most 35% of cells | fourth pass 8.1% of logic cells (after the ECO) | `make slvt-share` |
-| DRC, LVS, antennas | clean | fourth pass: deck DRC no marker, LVS clean (metal traced to the cells' pins; the kit has no LVS deck), antennas 0 in the flow (the kit has no rules for sign-off); 113 data pins over the slew limit at SS | `signoff run` |
+| Dispatch rate, sustained | at least 100 per 100 cycles | 100 | `signoff run` bench, `+test=workload` |
+| Drive completion rate, sustained | at least 100 per 100 cycles | 100 | `signoff run` bench, `+test=workload` |
+| Command accepted to first dispatch | at most 8 cycles | 6 in every case (idle, workload, back-pressure, weight change, after each reset), on the RTL and on the routed netlist | bench, every run; `make latency`, `make latency-netlist` |
+| Completion accepted to estimate used | at most 8 cycles | 7 in every case, on the same two | bench `+test=latency`, `+test=review`; `make latency`, `make latency-netlist` |
+| Feedthrough latency | exactly 1 cycle | 1 | `signoff run` bench, every run that moves words |
+| Mutants caught (all / control) | 85% / 70% | 86.7% / 90% | `signoff run` mutants |
+| Coverage (lines / branches) | 90% / 90% | 100% / 100% | `signoff run` coverage |
+| Cells | 102,000 planned (the requirements estimate about 51,000) | 112,052 at synthesis (ABC's area script), 120,450 placed after the tree and repairs; about twice the estimate, as the specification's section Outline explains | `signoff run` |
+| Core utilisation at floorplan | 52% | 52.0% (synthesised cells and macros), 56.2% placed with taps | `scripts/check_floorplan.tcl` |
+| Outline | 8:1 | 540 x 67.5 um die (36,450 um2) | `scripts/check_floorplan.tcl`, `signoff run` goals |
+| Setup WNS at SS after placement | -59 ps or better | +40.0 ps (placement estimate) | `make place` |
+| Setup WNS at SS after the clock tree | no violation | -87.3 ps, TNS -3.18 ns (placement estimate; the commit after the release reaches +1.7 ps, trial E) | `make cts` |
+| Hold WNS after the clock tree | no violation | +9.6 ps, with 3,438 hold buffers | `make cts` |
+| Register clock skew | port registers within 5% of the period (58.8 ps) of the mean | registers 126.3 ps at SS, 98.4 ps at FF; sign-off port skew 64.4 ps at SS, two of 1,173 port registers over (open); clock slew 56.0 ps | `signoff run`, `make clock-report` |
+| Global routing overflow | none | 0 (1,128,923 um at the first global route) | `make grt` |
+| Detailed routing | no violation | 0 after 7 rounds (38,096 / 3,354 / 2,227 / 33 / 8 / 8 / 0), 1 h 34 min on 14 threads, 40.9 GB | `make route` |
+| Timing at SS and FF, routed, both modes | no violation | setup +9.0 ps at SS, +209.5 ps at TT, +251.7 ps at FF; hold +1.4 ps at SS, +1.5 ps at TT, -2.5 ps at FF on one endpoint (open) | `signoff run` |
+| Static IR drop | at most 3% | 1.47% (10.3 mV), 39.9 mW | `signoff run` |
+| SLVT share | at most 35% of cells | 8.2% of logic cells | `make slvt-share` |
+| DRC, LVS, antennas | clean | deck DRC no marker, LVS clean (metal traced to the cells' pins; the kit has no LVS deck), antennas 0 in the flow (the kit has no rules for sign-off); no pin over the slew limit; one pin 0.44 fF over its capacitance limit (open) | `signoff run` |
 
 Known weaknesses: four surviving mutants in all logic and two in control
 logic change nothing that the interface specification bounds at the ports
 (the mutant run's notes list them; one of the two in control logic only
 makes a weight write finish earlier, which the specification does not
-bound); the tree's skew (121.5 ps at SS); the SRAM Liberty has a
-typical view only, so SRAM figures are estimates; the gate balance after
-global routing gained 2 ps at the port registers and cost 60 ps of hold
-that a second repair had to take back (record "Fourth pass"); the
-selection-loop region, tried once, overflowed global routing at its west
-edge; synthesis merged the in-flight pairs' read-row registers with
-`u_completion.stage1_tag`, so the read row has no register beside the
+bound); the tree's skew (126.3 ps at SS); the SRAM Liberty has a typical
+view only, so SRAM figures are estimates; the scan chains end far from
+their west-edge ports, and repair buffered the wire to each scan-out
+buffer so that a register's own load hung on its far end (the cause of the
+fourth pass's worst path and of trial D's; the tree step now takes such
+trees out, but the chains are not yet stitched out and back); our clock
+report counts 466 port registers where sign-off counts 1,173, so it read
+-59.9 to +47.8 ps while sign-off found the feedthrough's `skid_valid` at
++64.4 ps; the selection-loop region, tried once, overflowed global routing
+at its west edge; synthesis merged the in-flight pairs' read-row registers
+with `u_completion.stage1_tag`, so the read row has no register beside the
 banks as the specification plans (the bus plan notes it).
 
 ## Building
@@ -123,7 +126,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages into `build/flow/mikkeli_fde/`, a database after each |
 | `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
 | `make views` | Abstract LEF and a Liberty view for each corner, each corner in a session of its own (ORFS do-generate_abstract) on the final constraints less `set_driving_cell`, so that the clock port's driver is not counted into every arc |
-| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` and our own scripts (about four hours with `THREADS=14`, outside CI; not run yet as one command) |
+| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` (with `--record`, into `runs/signoff.csv`) and our own scripts, the latency runs among them; 3 h 13 min 44 s with `THREADS=14 SIGNOFF_CORES=12` for release 1.0, outside CI |
 | `make handoff` | Hand-off views in `build/handoff/` from the finished database and `make views`: the GDS with filler and decap cells (the kit has no metal fill rules), the abstract LEF, Liberty at SS, TT and FF (each in a session of its own), the netlist with and without supply pins, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off), the constraints of each mode as the project reads them and written whole by OpenSTA. `scripts/handoff_check.sh` checks each view by its size and its first and last lines; `make handoff-check-bad` must fail |
 | `make scan-shift`, `make clock-report`, `make slvt-share`, `make bus-plan-slack`, `make bus-layers` | Our own scripts: shift through every scan chain, clock insertion and skew, SLVT share, bus plan slack per segment, routed length per layer of each bus segment; each has a `-bad` target that must fail |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
