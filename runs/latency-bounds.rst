@@ -1,5 +1,5 @@
-Latency bounds at the ports: RTL and third-pass netlists
-========================================================
+Latency bounds at the ports: RTL, third-pass and release 1.0 netlists
+=====================================================================
 
 Both 8-edge bounds of the interface specification (section Latency bounds)
 run the length of the strip. A command is accepted at the west end, crosses
@@ -269,3 +269,34 @@ Not covered
   bench list of ``design.json``, so neither the sign-off bench nor its
   gate-level runs include it, and the ``latency`` targets are not part of
   ``make ci``.
+
+Release 1.0
+-----------
+
+The release 1.0 run (commit 8b8a281, ``make signoff`` on a clean checkout,
+record "Release 1.0: make signoff from a clean checkout") ran ``make
+latency`` on the RTL and ``make latency-netlist`` on its own routed netlist
+(``6_final.v`` of that run, seed 12). Every case gave the figures of the
+table above, on both: command to dispatch 6 edges (idle 6:250 of 586,
+workload 6:145 of 2,773, backpressure 6:324 of 1,691, weight 6:219 of
+2,572, reset_mgmt 6:210 of 1,370, reset_core and reset_both 6:42 of 267),
+completion to selection 7 edges (7:9, and 7:6 after a core reset). Both
+runs ended ``BENCH PASS`` and ``LATENCY PASS``. Lines of the routed
+netlist's run::
+
+    LATENCY cmd_to_dispatch case=idle n=250 worst=6 hist=6:250 bound=8 accepted=586
+    LATENCY cpl_to_selection case=idle n=9 worst=7 hist=7:9 bound=8
+    LATENCY cmd_to_dispatch case=workload n=145 worst=6 hist=6:145 bound=8 accepted=2773
+    LATENCY cpl_to_selection case=workload n=9 worst=7 hist=7:9 bound=8
+    LATENCY cmd_to_dispatch case=backpressure n=324 worst=6 hist=6:324 bound=8 accepted=1691
+    LATENCY cpl_to_selection case=backpressure n=9 worst=7 hist=7:9 bound=8
+    LATENCY cmd_to_dispatch case=weight n=219 worst=6 hist=6:219 bound=8 accepted=2572
+    LATENCY cpl_to_selection case=weight n=9 worst=7 hist=7:9 bound=8
+    LATENCY cmd_to_dispatch case=reset_mgmt n=210 worst=6 hist=6:210 bound=8 accepted=1370
+    LATENCY cpl_to_selection case=reset_mgmt n=9 worst=7 hist=7:9 bound=8
+    LATENCY cmd_to_dispatch case=reset_core n=42 worst=6 hist=6:42 bound=8 accepted=267 first=86
+    LATENCY cpl_to_selection case=reset_core n=6 worst=7 hist=7:6 bound=8 first=759
+    LATENCY cmd_to_dispatch case=reset_both n=42 worst=6 hist=6:42 bound=8 accepted=267 first=163
+    LATENCY cpl_to_selection case=reset_both n=6 worst=7 hist=7:6 bound=8 first=835
+    BENCH PASS
+    LATENCY PASS

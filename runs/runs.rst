@@ -293,8 +293,10 @@ placement parasitics. Area is standard cells and macros.
      - 15,953.4 cells (sign-off)
 
 Detailed routing of the unbalanced tree's global route was stopped in its
-first round at 54,069 violations (``first-full-pass.rst``). Hold before the
+first round at 54,069 violations (record "First full pass: clock tree,
+routing and GDS"). Hold before the
 tree is with ideal clocks and means little. The routed pass and its sign-off run are in the record "First full pass:
 clock tree, routing and GDS", section "Routed pass through the committed
 flow". The records are
-``trial-netlist.rst`` (through the RTL fixes) and ``first-full-pass.rst``.
+"Trial netlist: first synthesis, floorplan and placement" (through the RTL
+fixes) and "First full pass: clock tree, routing and GDS".

@@ -28,7 +28,7 @@ Not signed off. Release 1.0 is commit 8b8a281: `make signoff THREADS=14
 SIGNOFF_CORES=12` ran on it once, from a fresh clone with an empty
 `build/`, from synthesis to GDS, views, the whole `signoff run` and our own
 scripts, in 3 h 13 min 44 s (record "Release 1.0: make signoff from a clean
-checkout", `runs/release-1.0.rst`). Its verdict is SIGNOFF FAIL with 25
+checkout"). Its verdict is SIGNOFF FAIL with 25
 checks passed. Closed in that run: setup at every corner (+9.0 ps at SS),
 every data pin's slew, detailed routing (no violation), LVS, DRC, IR drop
 (1.47%), clock slew (56.0 ps), the scan ports, every scan chain's shift,
@@ -121,7 +121,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: coverage and mutants through `signoff` beside the flow, the four-state reset run, the ECO's footprint check on the kit's cells, the flow through placement with its constraint and floorplan checks, `signoff --early` on the placed database, then the bench, placement and goals (the outline among them) on it. 21 min 43 s on a clean clone of commit 00065ef (record `runs/ci-time.rst`) |
+| `make ci` | The CI test: coverage and mutants through `signoff` beside the flow, the four-state reset run, the ECO's footprint check on the kit's cells, the flow through placement with its constraint and floorplan checks, `signoff --early` on the placed database, then the bench, placement and goals (the outline among them) on it. 21 min 43 s on a clean clone of commit 00065ef (record "CI time") |
 | `make bench` | `signoff run signoff/mikkeli_fde.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages into `build/flow/mikkeli_fde/`, a database after each |
 | `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
@@ -130,7 +130,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 | `make handoff` | Hand-off views in `build/handoff/` from the finished database and `make views`: the GDS with filler and decap cells (the kit has no metal fill rules), the abstract LEF, Liberty at SS, TT and FF (each in a session of its own), the netlist with and without supply pins, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off), the constraints of each mode as the project reads them and written whole by OpenSTA. `scripts/handoff_check.sh` checks each view by its size and its first and last lines; `make handoff-check-bad` must fail |
 | `make scan-shift`, `make clock-report`, `make slvt-share`, `make bus-plan-slack`, `make bus-layers` | Our own scripts: shift through every scan chain, clock insertion and skew, SLVT share, bus plan slack per segment, routed length per layer of each bus segment; each has a `-bad` target that must fail |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
-| `make latency`, `make latency-netlist` | The two 8-cycle bounds at the ports, case by case (`+test=bounds`), on the RTL and on a netlist (`LATENCY_NETLIST`, the routed `6_final.v` by default); `make latency-bad` adds register stages and must fail (record `runs/latency-bounds.rst`) |
+| `make latency`, `make latency-netlist` | The two 8-cycle bounds at the ports, case by case (`+test=bounds`), on the RTL and on a netlist (`LATENCY_NETLIST`, the routed `6_final.v` by default); `make latency-bad` adds register stages and must fail (record "Latency bounds at the ports") |
 
 `build/` holds every result and is never committed. CI runs `.ci/run`, which
 calls `make ci`.
