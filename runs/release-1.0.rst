@@ -291,8 +291,32 @@ What is left and why
 Hand-off
 --------
 
-``make handoff`` ran in the same clone after the release run (see below for
-its result).
+``make handoff THREADS=4`` ran in the same clone after the release run. At
+the release commit it stopped before the typical Liberty view with "No
+rule to make target '/mikkeli_fde_TC.lib'": the views folder was set in the
+Makefile after mk/handoff.mk had been read, so the rule's prerequisite
+lost its folder. The fix (commit c74f953) sets it first. With the fix
+pulled into the clone, ``make handoff-views THREADS=4`` on the release run's
+final database wrote the typical view in a session of its own and passed
+its check::
+
+    PASS 6_final.gds (165M)
+    PASS 6_final.spef (203M)
+    PASS mikkeli_fde.lef (180K)
+    PASS mikkeli_fde_WC.lib (892K)
+    PASS mikkeli_fde_TC.lib (892K)
+    PASS mikkeli_fde_BC.lib (892K)
+    PASS mikkeli_fde.v (15M)
+    PASS mikkeli_fde_pg.v (28M)
+    PASS constraints/func.sdc (4.0K)
+    PASS constraints/shift.sdc (4.0K)
+    PASS constraints/common.sdc (4.0K)
+    PASS mikkeli_fde_func.sdc (504K)
+    PASS mikkeli_fde_shift.sdc (540K)
+    HANDOFF PASS: 13 views in build/handoff
+
+``make handoff`` has therefore not run whole from a clean checkout of a
+commit that has the fix; that needs the flow again (about three hours).
 
 Not run
 -------

@@ -127,7 +127,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 | `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
 | `make views` | Abstract LEF and a Liberty view for each corner, each corner in a session of its own (ORFS do-generate_abstract) on the final constraints less `set_driving_cell`, so that the clock port's driver is not counted into every arc |
 | `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` (with `--record`, into `runs/signoff.csv`) and our own scripts, the latency runs among them; 3 h 13 min 44 s with `THREADS=14 SIGNOFF_CORES=12` for release 1.0, outside CI |
-| `make handoff` | Hand-off views in `build/handoff/` from the finished database and `make views`: the GDS with filler and decap cells (the kit has no metal fill rules), the abstract LEF, Liberty at SS, TT and FF (each in a session of its own), the netlist with and without supply pins, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off), the constraints of each mode as the project reads them and written whole by OpenSTA. `scripts/handoff_check.sh` checks each view by its size and its first and last lines; `make handoff-check-bad` must fail |
+| `make handoff` | Hand-off views in `build/handoff/` from the finished database and `make views`: the GDS with filler and decap cells (the kit has no metal fill rules), the abstract LEF, Liberty at SS, TT and FF (each in a session of its own), the netlist with and without supply pins, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off), the constraints of each mode as the project reads them and written whole by OpenSTA. `scripts/handoff_check.sh` checks each view by its size and its first and last lines; `make handoff-check-bad` must fail. On release 1.0's database all 13 views passed, after a Makefile fix (commit c74f953) without which `make handoff` at the release commit stopped before the typical view |
 | `make scan-shift`, `make clock-report`, `make slvt-share`, `make bus-plan-slack`, `make bus-layers` | Our own scripts: shift through every scan chain, clock insertion and skew, SLVT share, bus plan slack per segment, routed length per layer of each bus segment; each has a `-bad` target that must fail |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
 | `make latency`, `make latency-netlist` | The two 8-cycle bounds at the ports, case by case (`+test=bounds`), on the RTL and on a netlist (`LATENCY_NETLIST`, the routed `6_final.v` by default); `make latency-bad` adds register stages and must fail (record "Latency bounds at the ports") |
