@@ -28,8 +28,7 @@ Not signed off. Release 1.0 is commit 8b8a281: `make signoff THREADS=14
 SIGNOFF_CORES=12` ran on it once, from a fresh clone with an empty
 `build/`, from synthesis to GDS, views, the whole `signoff run` and our own
 scripts, in 3 h 13 min 44 s (record "Release 1.0: make signoff from a clean
-checkout"). Its verdict is SIGNOFF FAIL with 25
-checks passed. Closed in that run: setup at every corner (+9.0 ps at SS),
+checkout"). Its verdict is SIGNOFF FAIL with 25 checks passed. Closed in that run: setup at every corner (+9.0 ps at SS),
 every data pin's slew, detailed routing (no violation), LVS, DRC, IR drop
 (1.47%), clock slew (56.0 ps), the scan ports, every scan chain's shift,
 the four-state run, the SLVT share (8.2%), both latency bounds on the RTL
@@ -44,9 +43,11 @@ and the routed netlist, and the floorplan checks. Open, each a row of
 - one pin 0.44 fF over its capacitance limit (`_117748_/Y`, 23.48 against
   23.04 fF).
 
-Three sign-off items also fail only because the release commit still held
-the fourth pass's pending rows for setup and slew, which nothing fails any
-more; those rows are gone since. The commit after the release takes every
+Two more sign-off items failed only because the release commit still held
+the fourth pass's pending rows for setup and slew, under which nothing
+fails any more; those rows are gone since. `make signoff` exited with
+status 2: `signoff run` failed, and of our own scripts the bus plan failed
+on that hold endpoint's segment, while every other script passed. The commit after the release takes every
 detouring repair buffer tree out at the tree step (trial E of the release
 record: +45.6 ps of setup and +15.0 ps of hold after the global route's
 repair, port registers -59.1 to +52.9 ps there); it has not been routed.
