@@ -61,3 +61,11 @@ the machine's 15 cores beside it. Its function runs passed (coverage 90 s,
 mutants 412 s, then bench, placement and goals), as did four-state, the
 ECO footprint check, the constraint and floorplan checks, the bad
 floorplan and ``signoff --early``.
+
+The CI run of commit 886ff9c (the release's pending rows), on a clean clone
+with an empty HOME, passed in 17 min 31 s (1,051 s), beside the release
+run's hand-off views and a ``signoff run --only`` of its own. Its function
+runs passed (coverage 67 s, mutants 333 s, then bench, placement and
+goals), as did four-state, the ECO footprint check, the constraint and
+floorplan checks, the bad floorplan and ``signoff --early``. That is under
+the requirements' 20 minutes.

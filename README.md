@@ -122,7 +122,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test: coverage and mutants through `signoff` beside the flow, the four-state reset run, the ECO's footprint check on the kit's cells, the flow through placement with its constraint and floorplan checks, `signoff --early` on the placed database, then the bench, placement and goals (the outline among them) on it. 21 min 43 s on a clean clone of commit 00065ef (record "CI time") |
+| `make ci` | The CI test: coverage and mutants through `signoff` beside the flow, the four-state reset run, the ECO's footprint check on the kit's cells, the flow through placement with its constraint and floorplan checks, `signoff --early` on the placed database, then the bench, placement and goals (the outline among them) on it. 17 min 31 s on a clean clone of commit 886ff9c (record "CI time") |
 | `make bench` | `signoff run signoff/mikkeli_fde.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages into `build/flow/mikkeli_fde/`, a database after each |
 | `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows. No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
