@@ -69,3 +69,6 @@ runs passed (coverage 67 s, mutants 333 s, then bench, placement and
 goals), as did four-state, the ECO footprint check, the constraint and
 floorplan checks, the bad floorplan and ``signoff --early``. That is under
 the requirements' 20 minutes.
+
+A second run on a clean clone of 479e79c (the release record and README)
+passed in 18 min 46 s (1,126 s), beside the ``signoff run --only`` above.

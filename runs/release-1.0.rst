@@ -288,6 +288,18 @@ What is left and why
 - Each is a row of signoff/pending. The setup and slew rows of the fourth
   pass, which the release commit still held, are removed.
 
+With the new rows (commit 479e79c pulled into the clone), ``signoff run
+--only slack,electrical,clocks -j 8 --out build/signoff-pending`` on the
+release database gave::
+
+    OPEN  electrical   7 of 13 items passed, 341 s
+    OPEN  slack        40 of 42 items passed, 341 s
+    OPEN  clocks       15 of 16 items passed, 1215 s
+    SIGNOFF PARTIAL mikkeli_fde (not signed off): 0 passed; open: slack, clocks, electrical; not run: lock, design, ...
+
+so every item that fails is one of the three rows, and nothing else fails
+in those groups.
+
 Hand-off
 --------
 
