@@ -216,6 +216,13 @@ Lines of the run's output (items cut at 140 characters)::
 The elided lines (the shift-mode copies of the capacitance and hold items,
 and the other groups, each PASS) are in the run's log, not committed.
 
+Layout picture of the release run's final database (6_final.odb written
+as DEF by scripts/write_def.tcl and drawn by scripts/layout_picture.py
+without the supply nets): routed-release-1.0.png.
+
+.. image:: routed-release-1.0.png
+   :width: 100%
+
 Sign-off's figures, against the fourth pass:
 
 .. list-table::
