@@ -800,13 +800,28 @@ Test
 The design has full scan with 17 chains, chains 0 to 15 on ``clk`` and
 chain 16 on ``mgmt_clk``, so no chain crosses between the clocks and no
 lockup latch is needed. The chains are stitched by location after placement,
-so that repair sees their loads, and their ends are on the west edge, where
-the port wires are buffered. Once the clock tree stands they are stitched
-again with the flops of each leaf next to each other and, within each
-sixteenth of the strip, the leaves from the latest clock arrival to the
-earliest, so that a shift path rarely goes to a flop clocked later than its
-source. The synthesis of the current RTL has 16,197 scan flops, so a ``clk``
-chain holds about 1,008 flops and the ``mgmt_clk`` chain 68.
+so that repair sees their loads. Each chain runs out and back along a band of
+the strip: east along the band's south half and west along its north half,
+so that its first and last flops lie within about 35 um of the scan ports on
+the west edge. Chains that each covered one stretch of the strip ended up to
+500 um from their ports, and the buffered wire back to the port held the
+worst path of one routed pass. Every sixteenth of the strip is cut by y into
+two pieces for each chain, one for each leg.
+
+Once the clock tree stands the chains are stitched again in the same bands,
+with the flops of each leaf next to each other and, within each piece, the
+leaves from the latest clock arrival to the earliest, so that a shift path
+goes to a flop clocked later than its source only where one piece meets the
+next. The synthesis of the current RTL has 16,197 scan flops, so a ``clk``
+chain holds 999 to 1,015 flops and the ``mgmt_clk`` chain 68.
+
+``scan_mode`` reaches every clock gate's test enable and the reset bypasses
+(187 loads). The flow holds it by case analysis, so repair leaves its nets
+alone and the tree is sized by rule: leaves of at most 8 loads within 30 um
+of the strip, each on a BUFx4, hung on a chain of repeaters, one for each
+60 um. Every net of the ``scan_mode`` and ``scan_en`` trees must stay under
+240 ps of slew at SS, and the flow checks this at the tree step, at the
+global route and on the routed wires.
 
 In shift mode (``scan_mode`` 1, ``scan_en`` 1) both clocks run at 10 ns,
 every clock gate is open and both reset synchronizers hold their resets

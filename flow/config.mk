@@ -81,7 +81,19 @@ export PRE_GLOBAL_PLACE_TCL = flow/loop_region.tcl
 export LOOP_REGION_EAST ?=
 export LOOP_REGION_DENSITY = 0.55
 export PRE_RESIZE_TCL = flow/scan_enable.tcl
+# scan_mode tree (flow/scan_enable.tcl): leaves of at most this many loads within this width (um), and a
+# repeater for each step (um) of the strip. Every net of the scan_mode and scan_en trees is checked
+# against the slew target (ps at SS) at the tree step, the global route and on the routed wires: 25%
+# under the limit of 320, since routed slews read up to 1.27 times the global route's on 99% of nets
+# (record "RC correlation", slew section).
+export SCAN_MODE_LEAF_LOADS = 8
+export SCAN_MODE_LEAF_WIDTH = 30
+export SCAN_MODE_CHAIN_STEP = 60
+export SCAN_TREE_SLEW = 240
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
+# Scan chains (flow/scan_stitch.tcl): stretches of the strip, each cut by y into a piece of every chain's
+# outward and return leg
+export SCAN_STRETCHES = 16
 export PLACE_REPAIR_TIMING ?= 1
 
 # Clock tree: macro clock pins join after the tree is built, and the constraints are read again before
@@ -137,6 +149,11 @@ export DETAILED_ROUTE_END_ITERATION = 7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 export GRT_SETUP_MARGIN ?= 45
+# Slew margin (%) of the repairs on the global route. On release 1.1, nets at 150 ps or more read up to
+# 1.31 times slower at SS once routed than on the global route (one net 1.52, median 1.01), and the
+# in-flight store's write_word[32] net went from 250.3 to 329.0 ps: at 35% the global route holds pins
+# to 208 ps, which 1.52 takes to 316 (record "RC correlation", slew section).
+export GRT_SLEW_MARGIN ?= 35
 export GRT_HOLD_MARGIN ?= 15
 export GRT_SETUP_ITERATIONS ?= 3000
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -164,3 +164,5 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+source [file join [file dirname [info script]] scan_tree_check.tcl]
+scan_tree_check tree $::env(SCAN_TREE_SLEW)

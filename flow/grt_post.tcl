@@ -21,7 +21,7 @@ chain_remove $::env(GRT_SETUP_MARGIN) 0
 # Slew, capacitance, setup over every failing endpoint, then hold. The incremental routes may end with a
 # little overflow, which detailed routing clears; mirroring here moved 43,248 cells and left the
 # incremental route congested, so it is left out.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -43,7 +43,7 @@ grt_timing_repair
 # repair (on the fourth pass 113 pins ended over the slew limit, the worst of them already over here),
 # and setup and hold after it, since its buffers speed long wires up: in the same trial a wire buffer
 # that it added left a hold path at -15.3 ps.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_again.rpt
@@ -64,3 +64,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+source [file join [file dirname [info script]] scan_tree_check.tcl]
+scan_tree_check "global route" $::env(SCAN_TREE_SLEW)

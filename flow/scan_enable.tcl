@@ -62,24 +62,61 @@ buffer_level $block $source $leaves 24 BUFx12f_ASAP7_75t_L scan_enable_branch
 puts "Scan enable tree: [llength $enables] flops under [llength $leaves] leaf buffers"
 
 # scan_mode reaches every clock gate's test enable and the reset bypasses. The flow holds it by case
-# analysis, and repair_design leaves such a net alone, so it gets a tree of its own: a buffer for each
-# 16 loads along the strip.
+# analysis, so repair_design leaves its nets alone, and the tree is sized here. Leaves cover at most
+# SCAN_MODE_LEAF_LOADS loads within SCAN_MODE_LEAF_WIDTH um of x: in release 1.1, 16 loads along 119 um
+# on one BUFx4 read 343.4 ps at SS routed, against the limit of 320.
 set source [[$block findBTerm scan_mode] getNet]
-set loads {}
+set leaf_width [expr {$::env(SCAN_MODE_LEAF_WIDTH) * $dbu}]
+set leaf_loads $::env(SCAN_MODE_LEAF_LOADS)
+set windows [dict create]
 foreach iterm [$source getITerms] {
     if {![$iterm isInputSignal]} continue
     set box [[$iterm getInst] getBBox]
-    lappend loads [list [$box xMin] $iterm]
+    dict lappend windows [expr {[$box xMin] / $leaf_width}] [list [$box yMin] $iterm]
 }
-set loads [lmap entry [lsort -integer -index 0 $loads] { lindex $entry 1 }]
-set leaves [buffer_level $block $source $loads 16 BUFx4_ASAP7_75t_L scan_mode_leaf]
+
+# Each window's loads from south to north, cut into groups of equal size
+set groups {}
+foreach window [lsort -integer [dict keys $windows]] {
+    set loads [lmap entry [lsort -integer -index 0 [dict get $windows $window]] { lindex $entry 1 }]
+    set count [expr {([llength $loads] + $leaf_loads - 1) / $leaf_loads}]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $loads] / $count}]
+        set last [expr {($index + 1) * [llength $loads] / $count - 1}]
+        lappend groups [lrange $loads $first $last]
+    }
+}
+
+set leaves {}
+set index 0
+foreach group $groups {
+    set net [odb::dbNet_create $block scan_mode_leaf_net_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_mode_leaf_$index]
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $source
+    $buffer setLocation {*}[centre $group]
+    $buffer setPlacementStatus PLACED
+    lappend leaves [$buffer findITerm A]
+    incr index
+}
 
 # The port is at the west end of the strip. Fed from it on one net, the leaves' inputs had slews up to
-# 1.7 ns at the routed pass, so the leaves hang on a chain of repeaters, one for every two leaves.
+# 1.7 ns at a routed pass, so the leaves hang on a chain of repeaters, one for each SCAN_MODE_CHAIN_STEP
+# um of the strip.
+set chain_step [expr {$::env(SCAN_MODE_CHAIN_STEP) * $dbu}]
+set steps [dict create]
+foreach iterm $leaves {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend steps [expr {$x / $chain_step}] $iterm
+}
 set previous $source
 set repeaters 0
-for {set start 0} {$start < [llength $leaves]} {incr start 2} {
-    set group [lrange $leaves $start [expr {$start + 1}]]
+foreach step [lsort -integer [dict keys $steps]] {
+    set group [dict get $steps $step]
     set net [odb::dbNet_create $block scan_mode_chain_net_$repeaters]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_mode_chain_$repeaters]
     foreach iterm $group {
@@ -93,4 +130,4 @@ for {set start 0} {$start < [llength $leaves]} {incr start 2} {
     set previous $net
     incr repeaters
 }
-puts "Scan mode tree: [llength $loads] loads under [llength $leaves] buffers on a chain of $repeaters repeaters"
+puts "Scan mode tree: [llength [join $groups]] loads under [llength $leaves] leaf buffers on a chain of $repeaters repeaters"

@@ -1,9 +1,8 @@
-# Scan chains by location: 16 chains on clk and one on mgmt_clk. Flops are taken in columns from west
-# to east, snaking north and south, and cut into chains of equal length, so each chain covers one
-# stretch of the strip. SDFH has only QN, so every chain inverts at each flop.
+# Scan chains by location: 16 chains on clk and one on mgmt_clk. Each chain runs out and back along a
+# band of the strip, east along the band's south half and west along its north half, so that both of
+# its ends lie near the scan ports on the west edge. SDFH has only QN, so every chain inverts at each
+# flop.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set column_width [expr {5 * $dbu}]
 
 # The clock port behind a flop, through clock gates and buffers
 proc clock_source {iterm} {
@@ -26,6 +25,8 @@ proc clock_source {iterm} {
     return ""
 }
 
+set core [$block getCoreArea]
+set stretch_width [expr {([$core xMax] - [$core xMin]) / $::env(SCAN_STRETCHES)}]
 set domains [dict create clk {} mgmt_clk {}]
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -35,40 +36,31 @@ foreach inst [$block getInsts] {
         error "scan stitch: [$inst getName] is clocked from '$source'"
     }
     set box [$inst getBBox]
-    set column [expr {[$box xMin] / $column_width}]
-    set y [expr {$column % 2 ? -[$box yMin] : [$box yMin]}]
-    dict lappend domains $source [list $column $y [$inst getName]]
+    dict lappend domains $source [list [$box xMin] [$box yMin] [$inst getName] [$inst getName] 0]
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $source [$box xMin] [$box yMin] [$inst getName]]
 }
 
 # Once the clock tree stands, the chains are stitched again with the flops of each leaf net next to
-# each other, and within each stretch of the strip the leaves go from the latest clock arrival to the
-# earliest. A shift path then never goes to a flop clocked later than its source, so it needs no hold
-# repair for the tree's skew. A stretch is a sixteenth of the core, about one chain.
+# each other, and within each piece of a band the leaves go from the latest clock arrival to the
+# earliest. A shift path then only goes to a flop clocked later than its source where one piece
+# meets the next, and needs no hold repair for the tree's skew elsewhere.
 if {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf} {
-    set core [$block getCoreArea]
-    set stretch [expr {([$core xMax] - [$core xMin]) / 16}]
     set domains [dict create clk {} mgmt_clk {}]
-    set ranked {}
     dict for {leaf flops} $leaves {
         set x 0
+        set y 0
         foreach flop $flops {
             incr x [lindex $flop 1]
+            incr y [lindex $flop 2]
         }
-        set group [expr {($x / [llength $flops] - [$core xMin]) / $stretch}]
+        set x [expr {$x / [llength $flops]}]
+        set y [expr {$y / [llength $flops]}]
         set pin [get_pins -of_objects [get_cells [lindex $flops 0 3]] -filter "lib_pin_name==CLK"]
         set arrival [expr {round([get_property $pin arrival_max_rise])}]
-        lappend ranked [list $group [expr {-$arrival}] $leaf]
-    }
-    set ranked [lsort -integer -index 1 $ranked]
-    set ranked [lsort -integer -index 0 $ranked]
-    set rank 0
-    foreach entry $ranked {
-        foreach flop [dict get $leaves [lindex $entry 2]] {
-            lassign $flop source x y name
-            dict lappend domains $source [list $rank $y $name]
+        foreach flop $flops {
+            lassign $flop source flop_x flop_y name
+            dict lappend domains $source [list $x $y $name $leaf $arrival]
         }
-        incr rank
     }
 
     # The chains stitched at placement come apart: scan inputs, output buffers, and the buffers that
@@ -119,15 +111,42 @@ proc beside_port {block name} {
     return [list [$core xMin] $y]
 }
 
-# A chain must not end on a synchronizer's first stage, which would sample scan_out's load
-proc stitch {block flops first_chain chains} {
-    set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
-    set total [llength $flops]
+# One piece of a leg: its flops from the latest clock arrival to the earliest, each group (a leaf net,
+# or a single flop before the tree) together, in the leg's direction within an arrival
+proc leg_order {piece direction} {
+    set piece [lsort -integer -index 0 -[expr {$direction > 0 ? "increasing" : "decreasing"}] $piece]
+    set piece [lsort -dictionary -index 3 $piece]
+    set piece [lsort -integer -decreasing -index 4 $piece]
+    return [lmap flop $piece { lindex $flop 2 }]
+}
+
+# Each stretch of the strip is cut by y into two pieces for each chain, south half out, north half back.
+# Flops are entries {x y name group arrival}, with the group's x and y once the tree stands.
+# A chain must not end on a synchronizer's first stage, which would sample scan_out's load.
+proc stitch {block flops first_chain chains stretch_width core_x} {
+    set stretches [dict create]
+    foreach flop $flops {
+        dict lappend stretches [expr {([lindex $flop 0] - $core_x) / $stretch_width}] $flop
+    }
+    set legs [lrepeat [expr {2 * $chains}] {}]
+    foreach stretch [lsort -integer [dict keys $stretches]] {
+        set members [lsort -integer -index 1 [lsort -dictionary -index 3 [dict get $stretches $stretch]]]
+        set total [llength $members]
+        for {set piece 0} {$piece < 2 * $chains} {incr piece} {
+            set start [expr {$piece * $total / (2 * $chains)}]
+            set end [expr {($piece + 1) * $total / (2 * $chains) - 1}]
+            lset legs $piece [concat [lindex $legs $piece] [list [lrange $members $start $end]]]
+        }
+    }
+
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set start [expr {$chain * $total / $chains}]
-        set end [expr {($chain + 1) * $total / $chains - 1}]
-        set names [lmap flop [lrange $flops $start $end] { lindex $flop 2 }]
+        set names {}
+        foreach piece [lindex $legs [expr {2 * $chain}]] {
+            lappend names {*}[leg_order $piece 1]
+        }
+        foreach piece [lreverse [lindex $legs [expr {2 * $chain + 1}]]] {
+            lappend names {*}[leg_order $piece -1]
+        }
         if {[string match *stage1* [lindex $names end]]} {
             set names [linsert [lrange $names 0 end-1] end-1 [lindex $names end]]
         }
@@ -155,12 +174,14 @@ proc stitch {block flops first_chain chains} {
         [$buffer findITerm Y] connect $out_net
         $buffer setLocation {*}[beside_port $block "scan_out\[$index\]"]
         $buffer setPlacementStatus PLACED
-        puts "Scan chain $index: [llength $names] flops"
+        set first [$block findInst [lindex $names 0]]
+        puts [format "Scan chain %d: %d flops, first at x %.1f um, last at x %.1f um" $index [llength $names] \
+            [expr {[lindex [$first getLocation] 0] / 1000.0}] [expr {[lindex [$last getLocation] 0] / 1000.0}]]
     }
 }
 
-stitch $block [dict get $domains clk] 0 16
-stitch $block [dict get $domains mgmt_clk] 16 1
+stitch $block [dict get $domains clk] 0 16 $stretch_width [$core xMin]
+stitch $block [dict get $domains mgmt_clk] 16 1 $stretch_width [$core xMin]
 if {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf} {
     remove_unloaded_buffers $block
 }

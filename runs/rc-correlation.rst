@@ -4,9 +4,9 @@ RC correlation: placement and global-route estimates against the routed SPEF
 After the tree, the third pass read +9.0 ps of setup, +6.8 ps of hold and
 port registers between -44.4 and +50.0 ps of the mean on placement
 parasitics. Routed and extracted, the same design read -91.8 ps, -56.3 ps
-and +87.3 ps. We compared the wire estimates that the flow steers by with
-the extracted parasitics, net by net, to see which nets carry the error and
-whether new values in flow/rc.tcl can take it out.
+and +87.3 ps. This record compares the wire estimates that the flow steers by
+with the extracted parasitics, net by net, to see which nets carry the error
+and whether new values in flow/rc.tcl can take it out.
 
 All figures come from record "Third pass" (route of commit 64d4f79), read
 from its databases without changing them, with ``scripts/rc_correlation.tcl``
@@ -268,8 +268,8 @@ from the global route and 15.2 fF routed, and routes 47 um on M4/M5 and
 estimated. These two groups match the growth of the port-register offsets
 from +50.0 to +87.3 ps. The hold paths' own stages agree within 6 ps per
 path on 89 of the 100 paths (worst -10.4 ps), which points to the clock
-arrivals for the change in hold after routing. We did not trace the clock
-paths of the worst hold paths' registers.
+arrivals for the change in hold after routing. The clock paths of the worst
+hold paths' registers were not traced.
 
 Proposed values
 ---------------
@@ -277,7 +277,7 @@ Proposed values
 The values that match the SPEF medians of the sampled nets are the
 platform's values times the median ratios (resistance in kohm/um,
 capacitance in fF/um, as in the platform's setRC.tcl). For the signal
-nets we propose the summed ratios of the 5 to 20 fF nets instead, because
+nets the proposal takes the summed ratios of the 5 to 20 fF nets instead, because
 the medians raise the resistance of the long nets, whose routed resistance
 is only 1.1 times the estimate::
 
@@ -336,9 +336,69 @@ cannot tell a detoured net from a straight one. The clock values halve the
 mean error, but the spread of the port-register clock paths stays at about
 68 ps. The port-register window is set by how the tree's leaf nets route,
 and the global-route estimate follows it better than any per-micron value
-(128 ps against 137 ps routed). We expect more from repairing timing and
-balancing the port registers on global-route parasitics than from new
-per-micron values alone.
+(128 ps against 137 ps routed). Repairing timing and balancing the port
+registers on global-route parasitics should gain more than new per-micron
+values alone.
+
+Slew: global route against the routed SPEF
+------------------------------------------
+
+Release 1.1 ended with two in-flight ``write_word[32]`` D pins at 329.0 ps
+of slew at SS, over the limit of 320, although the global route's repair
+keeps a 20% margin. ``scripts/slew_correlation.tcl`` wrote the worst input
+slew of every net at 150 ps or more, once on the release's repaired global
+route (5_1_grt_repaired.odb, SS libraries, global-route parasitics) and once
+on its final database with sign-off's SS parasitics. Nets are matched by
+name (1,775 in both lists).
+
+.. list-table:: Routed slew over global-route slew, release 1.1, SS
+   :header-rows: 1
+
+   * - Nets (global-route slew)
+     - Count
+     - Median
+     - p99
+     - Largest
+   * - 150 ps or more
+     - 1,775
+     - 1.01
+     - 1.27
+     - 1.52 (net13367, 187.2 to 284.2 ps)
+   * - 200 ps or more
+     - 229
+     -
+     - 1.30
+     - 1.31
+   * - 224 ps or more
+     - 67
+     -
+     - 1.31
+     - 1.31 (net12957, 250.3 to 329.0 ps)
+
+The error is not tied to macro pins. Of the 246 nets at 150 ps or more that
+end on a macro pin, none reads more than 1.08 times its global-route slew.
+The failing net (net12957, one BUFx2 driving three ``write_word[32]``
+registers over 66 um) is an ordinary signal net that the router took longer
+than its guide. The repairs on the global route now keep a 35% slew margin
+(``GRT_SLEW_MARGIN``), which holds pins to 208 ps there. The largest ratio
+seen, 1.52, takes that to 316 ps, and the p99 ratio to 270 ps. The
+placement and tree steps keep their 20%, since the global route's repair
+comes after them.
+
+The session fails with a FAIL line and exit status 1 when the database
+holds no global route and no SPEF is given (run on a placed database), and
+when no net reaches the floor (run with a floor of 100,000 ps)::
+
+    FAIL: build/flow/trialG/3_place.odb holds no global route
+    FAIL: no net at or above 100000 ps
+
+The two sessions behind the table::
+
+    . build/reports/flow_settings.sh
+    REPORT_ODB=<flow>/5_1_grt_repaired.odb REPORT_SDC=constraints/func.sdc SLEW_FLOOR=150 \
+        SLEW_CSV=<folder>/grt.csv openroad -no_init -no_splash -threads 4 -exit scripts/slew_correlation.tcl
+    REPORT_ODB=<flow>/6_final.odb REPORT_SPEF=<signoff>/parasitics/SS.spef REPORT_SDC=constraints/func.sdc \
+        SLEW_FLOOR=150 SLEW_CSV=<folder>/routed.csv openroad -no_init -no_splash -threads 4 -exit scripts/slew_correlation.tcl
 
 Not done
 --------
