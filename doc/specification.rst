@@ -819,9 +819,11 @@ chain holds 999 to 1,015 flops and the ``mgmt_clk`` chain 68.
 (187 loads). The flow holds it by case analysis, so repair leaves its nets
 alone and the tree is sized by rule: leaves of at most 8 loads within 30 um
 of the strip, each on a BUFx4, hung on a chain of repeaters, one for each
-60 um. Every net of the ``scan_mode`` and ``scan_en`` trees must stay under
-240 ps of slew at SS, and the flow checks this at the tree step, at the
-global route and on the routed wires.
+60 um. The tree step moves clock gates to balance their registers, so it
+builds the ``scan_mode`` tree again from where the gates then stand. Every
+net of the ``scan_mode`` and ``scan_en`` trees must stay under
+240 ps of slew at SS at the tree step and at the global route, and under
+300 ps on the routed wires, and the flow's stages fail otherwise.
 
 In shift mode (``scan_mode`` 1, ``scan_en`` 1) both clocks run at 10 ns,
 every clock gate is open and both reset synchronizers hold their resets

@@ -83,13 +83,14 @@ export LOOP_REGION_DENSITY = 0.55
 export PRE_RESIZE_TCL = flow/scan_enable.tcl
 # scan_mode tree (flow/scan_enable.tcl): leaves of at most this many loads within this width (um), and a
 # repeater for each step (um) of the strip. Every net of the scan_mode and scan_en trees is checked
-# against the slew target (ps at SS) at the tree step, the global route and on the routed wires: 25%
-# under the limit of 320, since routed slews read up to 1.27 times the global route's on 99% of nets
-# (record "RC correlation", slew section).
+# against the slew target (ps at SS) at the tree step and the global route: 25% under the limit of 320,
+# since routed slews read up to 1.27 times the global route's on 99% of nets (record "RC correlation",
+# slew section). The routed wires are checked against the limit less 20 ps.
 export SCAN_MODE_LEAF_LOADS = 8
 export SCAN_MODE_LEAF_WIDTH = 30
 export SCAN_MODE_CHAIN_STEP = 60
 export SCAN_TREE_SLEW = 240
+export SCAN_TREE_SLEW_ROUTED = 300
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 # Scan chains (flow/scan_stitch.tcl): stretches of the strip, each cut by y into a piece of every chain's
 # outward and return leg

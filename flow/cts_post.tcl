@@ -97,6 +97,10 @@ source [file join [file dirname [info script]] scan_ports.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_balance.tcl]
 
+# The scan_mode tree again, from where the gates now stand: built at placement, one leaf's wire ran
+# 100 um to a gate that balancing had moved, and read 315 ps on a global route
+source [file join [file dirname [info script]] scan_mode_tree.tcl]
+
 # With CTS_PORT_WINDOW set (ps of the slow corner's derated late arrival; trial F of record "Release
 # 1.1" at 40 ps, not yet routed): each register on a port
 # path further than the window from the registers' mean moves its clock pin to a nearby leaf net of the

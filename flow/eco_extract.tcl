@@ -21,4 +21,4 @@ puts "Setup endpoints failing: [llength [find_timing_paths -path_delay max -slac
 puts "Hold endpoints failing: [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 source [file join [file dirname [info script]] scan_tree_check.tcl]
-scan_tree_check routed $::env(SCAN_TREE_SLEW)
+scan_tree_check routed $::env(SCAN_TREE_SLEW_ROUTED)

@@ -51,6 +51,25 @@ grt_timing_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Slew and hold twice more, since timing repair keeps only the slew limit and not the margin: in trial G
+# of record "Release 1.2" a hold buffer (HB4xp67) that drove 27 um of scan input wire ended at 344 ps,
+# and two write_word registers' D pins at 323 ps. The slew repair's 26 buffers then took hold from
+# +15.0 to -9.1 ps, so hold is repaired after it.
+proc grt_slew_hold {round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew_$round.rpt
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold_$round.rpt
+}
+grt_slew_hold 1
+grt_slew_hold 2
 puts "Placement violations: [check_placement -verbose]"
 global_connect
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
