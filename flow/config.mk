@@ -125,6 +125,10 @@ export CTS_SKEW ?= 0
 # off). At 40 ps, trial F of record "Release 1.1" held them within -39.4 to +43.2 ps on its global route
 # (release 1.1: -59.1 to +54.5), with the same setup and hold after repair. Not yet routed.
 export CTS_PORT_WINDOW ?= 40
+# and once more on a global route of the tree, clock gates first (within ECO_GATE_REACH um), then single
+# registers (trial I of record "Release 1.2")
+export CTS_GRT_PORTS ?= 1
+export ECO_GATE_REACH ?= 40
 export SKIP_LAST_GASP = 1
 
 # Routing layers: signals on M2 to M7, clocks on M4 to M7

@@ -170,3 +170,20 @@ report_worst_slack -min
 report_clock_skew
 source [file join [file dirname [info script]] scan_tree_check.tcl]
 scan_tree_check tree $::env(SCAN_TREE_SLEW)
+
+# With CTS_GRT_PORTS set, the port registers are balanced once more on a global route of the finished
+# tree: first the clock gates of port registers (flow/eco_clock.tcl), then single registers, and no
+# repair follows in this session, since moved clock pins stopped the resizer with EST-0104 on a global
+# route. The global-route stage routes again and repairs hold for the moves.
+if {[info exists ::env(CTS_GRT_PORTS)] && $::env(CTS_GRT_PORTS)} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+    source [file join [file dirname [info script]] grt_layers.tcl]
+    pin_access
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+    if {[eco_port_gates clk $::env(CTS_PORT_WINDOW)] > 0} {
+        global_route -congestion_iterations 30 -allow_congestion
+        estimate_parasitics -global_routing
+    }
+    eco_port_clocks clk $::env(CTS_PORT_WINDOW)
+}

@@ -44,12 +44,8 @@ proc eco_late_arrival {iterm} {
     return $time
 }
 
-proc eco_port_clocks {clock window} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
-
-    # Registers of the clock and the mean of their clock arrival
+# Registers of the clock with their clock pin and late arrival, and the mean of the arrivals
+proc eco_register_arrivals {clock} {
     set arrivals [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
@@ -62,10 +58,16 @@ proc eco_port_clocks {clock window} {
         puts "FAIL: no register of $clock has a clock arrival"
         exit 1
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / double([dict size $arrivals])}]
+    return $arrivals
+}
 
-    # Registers on port paths: reached from a functional input, or reaching a functional output, through
-    # combinational cells only (traced in the netlist)
+proc eco_mean {arrivals} {
+    expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / double([dict size $arrivals])}
+}
+
+# Registers on port paths: reached from a functional input, or reaching a functional output, through
+# combinational cells only (traced in the netlist), among the registers in arrivals
+proc eco_port_registers {block arrivals} {
     set port_registers [dict create]
     set forward {}
     set backward {}
@@ -105,6 +107,18 @@ proc eco_port_clocks {clock window} {
             }
         }
     }
+    return $port_registers
+}
+
+proc eco_port_clocks {clock window} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
+
+    set arrivals [eco_register_arrivals $clock]
+    set mean [eco_mean $arrivals]
+
+    set port_registers [eco_port_registers $block $arrivals]
 
     # Leaf nets of the clock: nets that drive register clock pins, by the gate above them
     set leaves [dict create]
@@ -164,4 +178,78 @@ proc eco_port_clocks {clock window} {
     puts [format "Port registers of %s: %d, from %+.1f to %+.1f ps against the mean of %d registers (%.1f ps);\
         %d clock pins moved" $clock [llength $offsets] [tcl::mathfunc::min {*}$offsets] \
         [tcl::mathfunc::max {*}$offsets] [dict size $arrivals] $mean $moves]
+}
+
+# A clock gate whose port registers span more than the window about the mean moves its clock input to
+# the ungated tree net, within ECO_GATE_REACH um, that centres them best. Moving single registers cannot
+# help where every leaf of the gate within reach is late: the feedthrough's out_data registers sat
+# +36 to +86 ps after the mean on trial G's global route, their leaves 574 to 591 ps on the south edge.
+proc eco_port_gates {clock window} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_GATE_REACH) * $dbu}]
+    set arrivals [eco_register_arrivals $clock]
+    set mean [eco_mean $arrivals]
+    set port_registers [eco_port_registers $block $arrivals]
+
+    # Port registers' offsets by the gate above them, for gates fed from the ungated tree
+    set gates [dict create]
+    dict for {name dummy} $port_registers {
+        lassign [dict get $arrivals $name] iterm time
+        set gate [eco_gate_above [$iterm getNet] $clock]
+        if {$gate eq "" || $gate eq "root"} continue
+        dict lappend gates $gate [expr {$time - $mean}]
+    }
+
+    # Ungated tree nets with their arrival and driver location
+    set tree_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [eco_gate_above $net $clock] ne "root"} continue
+        set time [eco_late_arrival $output]
+        if {$time eq ""} continue
+        lassign [$output getAvgXY] found x y
+        lappend tree_nets [list $net $time $x $y]
+    }
+
+    set moves 0
+    dict for {name offsets} $gates {
+        set low [tcl::mathfunc::min {*}$offsets]
+        set high [tcl::mathfunc::max {*}$offsets]
+        if {$high <= $window && $low >= -$window} continue
+        set gate [$block findInst $name]
+        set clock_pin [$gate findITerm CLK]
+        if {[eco_gate_above [$clock_pin getNet] $clock] ne "root"} continue
+        set now [eco_late_arrival $clock_pin]
+        if {$now eq ""} continue
+        set driver_time [eco_late_arrival [eco_driver_of [$clock_pin getNet]]]
+        lassign [$clock_pin getAvgXY] found x y
+        set best ""
+        set best_worst [expr {max($high, -$low)}]
+        foreach entry $tree_nets {
+            lassign $entry net time net_x net_y
+            if {$net eq [$clock_pin getNet]} continue
+            if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+            set shift [expr {$time - $driver_time}]
+            set worst [expr {max($high + $shift, -($low + $shift))}]
+            if {$worst < $best_worst - 5.0} {
+                set best $net
+                set best_worst $worst
+            }
+        }
+        if {$best eq ""} {
+            puts [format "Clock gate %s: port registers %+.1f to %+.1f ps against the mean; no tree net within reach centres them" \
+                $name $low $high]
+            continue
+        }
+        puts [format "Clock gate %s: port registers %+.1f to %+.1f ps against the mean; clock input from %s to %s (estimate worst %.1f ps)" \
+            $name $low $high [[$clock_pin getNet] getName] [$best getName] $best_worst]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moves
+    }
+    puts [format "Clock gates of port registers moved: %d (mean %.1f ps, window %.1f ps)" $moves $mean $window]
+    return $moves
 }
