@@ -13,10 +13,10 @@ from the routed database and views of the third full pass (route of commit
 64d4f79, ECO of commit 53d1457); the floorplan, the pin placement and the
 grid scripts that set them have the same outcome since (the release run's
 floorplan check passes on the same outline, macros and pins). Timing,
-clock, IR-drop and sign-off figures come from the release 1.1 run (commit
-1a6220b, ``make signoff`` on a clean checkout, run record "Release 1.1:
-make signoff from a clean checkout"). The block is not signed off: two
-small misses stay open (see the open items).
+clock, IR-drop and sign-off figures come from the release 1.2 run (commit
+95d49df, ``make signoff`` on a clean checkout, run record "Release 1.2:
+make signoff from a clean checkout"). The block is not signed off: three
+misses stay open (see the open items).
 
 
 Pins
@@ -184,8 +184,8 @@ Clocks and resets
    * - ``clk``
      - 850 MHz (1,176 ps), 100 MHz in scan shift
      - Enters at mid-length and feeds a tree about 270 um each way. At SS the
-       registers see it 416.7 to 545.4 ps after the pin, mean 477.7 ps
-       (skew 128.7 ps over 16,131 registers, 102.1 ps at FF; release 1.1)
+       registers see it 409.0 to 552.9 ps after the pin, mean 469.7 ps
+       (skew 144.0 ps over 16,131 registers, 113.6 ps at FF; release 1.2)
    * - ``mgmt_clk``
      - 100 MHz, asynchronous to ``clk``
      - Clocks only the management side of the control port and scan chain 16
@@ -289,12 +289,13 @@ the hold and advance of its own output register.
 
 The budgets hold at the registers only if the port registers are clocked
 near the mean. They must stay within 5% of the period, 58.8 ps, of the
-registers' mean arrival. In the release 1.1 run sign-off finds the worst
-at 58.9 ps at SS, with one of its 1,173 port registers outside the window:
-the dispatch buffer's ``drv_dsp_valid``, early (-58.9 ps); TT (49.6 ps)
-and FF (44.8 ps) are within it. The feedthrough's ``ft_out_valid`` and
-``ft_in_ready`` come late (+57.3 ps at SS on our own clock report). See
-the open items.
+registers' mean arrival. In the release 1.2 run sign-off finds the worst
+at 77.7 ps at SS, with 261 of its 1,172 port registers outside the window,
+led by the feedthrough's ``out_data`` registers (``ft_out_data``), late;
+TT reads 66.8 ps and FF 62.1 ps. On our own clock report the port
+registers lie from -35.5 to +77.7 ps at SS. A chip-level timing run must
+take these registers' clock from the block's views, not from the mean.
+See the open items.
 
 
 Power grid
@@ -344,8 +345,8 @@ solved again.
 
 The IR-drop limit is 3% of 0.7 V on each rail (21 mV), and the block takes
 all of it, measured from its own supply pins. The drop in the chip's bumps
-and package adds to it. In the release 1.1 run the static drop was 1.58%
-(11.1 mV, on VSS; 1.23% on VDD) at 39.9 mW for the block.
+and package adds to it. In the release 1.2 run the static drop was 1.10%
+(7.7 mV, on VDD; 1.06% on VSS) at 40.3 mW for the block.
 
 
 Abstract
@@ -372,22 +373,79 @@ The block has full scan on 17 chains, traced through the final netlist
 them and the 185 clock gates taking their test enable from ``scan_mode``.
 The scan flops have only an inverted output, so every flop inverts the
 shifted data, and a chain of odd length shows its input inverted at
-``scan_out``. The chain ends are on the west edge.
+``scan_out``. Each chain runs out and back along a band of the strip, so
+both of its ends lie within about 41 um of its ports on the west edge.
 
-.. list-table::
+.. list-table:: Chains in the release 1.2 netlist
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops each
+     - Flops
      - ``scan_out`` shows ``scan_in``
-   * - 0 to 14
+   * - 0
+     - ``clk``
+     - 1,001
+     - inverted
+   * - 1
      - ``clk``
      - 1,008
      - true
-   * - 15
+   * - 2
+     - ``clk``
+     - 1,007
+     - inverted
+   * - 3
+     - ``clk``
+     - 1,010
+     - true
+   * - 4
+     - ``clk``
+     - 1,005
+     - inverted
+   * - 5
+     - ``clk``
+     - 1,010
+     - true
+   * - 6
+     - ``clk``
+     - 1,008
+     - true
+   * - 7
+     - ``clk``
+     - 1,010
+     - true
+   * - 8
+     - ``clk``
+     - 1,005
+     - inverted
+   * - 9
+     - ``clk``
+     - 1,010
+     - true
+   * - 10
+     - ``clk``
+     - 1,008
+     - true
+   * - 11
+     - ``clk``
+     - 1,008
+     - true
+   * - 12
+     - ``clk``
+     - 1,007
+     - inverted
+   * - 13
      - ``clk``
      - 1,009
+     - inverted
+   * - 14
+     - ``clk``
+     - 1,006
+     - true
+   * - 15
+     - ``clk``
+     - 1,017
      - inverted
    * - 16
      - ``mgmt_clk``
@@ -491,34 +549,33 @@ paths through them in both Liberty views, are therefore estimates.
 Open items
 ----------
 
-The release 1.1 run ended its sign-off with SIGNOFF FAIL and 25 checks
-passed. Setup and hold at every corner (+14.7 ps of setup at SS, +1.4 ps of
-hold at FF), every pin's capacitance, routing, LVS, DRC, IR drop, clock
-slew and the scan ports pass. Every miss is a row of the pending list
-(``signoff/pending``) with its figure and cause. Two more sign-off items
-failed only because the release commit still held release 1.0's pending
-rows for hold and capacitance, under which nothing fails any more; those
-rows are removed.
+The release 1.2 run ended its sign-off with SIGNOFF FAIL and 27 checks
+passed. Setup at every corner (+19.3 ps at SS), every pin's slew and
+capacitance, routing, LVS, DRC, IR drop and the scan ports pass. Every
+miss is a row of the pending list (``signoff/pending``) with its figure
+and cause.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (release 1.1)
+     - Figure (release 1.2)
      - Cause as recorded
-   * - Port register skew, SS
-     - 58.9 ps against 58.8, one of 1,173 port registers
-       (``u_dispatch.u_buffer.drv_dsp_valid``, 58.9 ps before the mean);
-       TT 49.6 ps, FF 44.8 ps
-     - The tree is balanced on placement estimates, and nothing after it
-       moves a single register's clock; on the global route the same
-       register read -59.1 ps.
-   * - Slew, SS, both modes
-     - Three pins: ``u_completion.u_result_gate.u_icg/SE`` at 343.4 ps, the
-       in-flight pairs' ``write_word[32]`` D pins at 329.0 ps, against 320
-     - The repair on the global route keeps a 20% slew margin there and left
-       the same SE pin at 326.0 ps; the routed nets came out slower. The
-       routed ECO swaps threshold voltage only.
+   * - Port register skew, every corner
+     - 77.7 ps at SS against 58.8 (261 of 1,172 port registers), 66.8 ps at
+       TT, 62.1 ps at FF; worst ``u_feedthrough.out_data[185]``, late
+     - The feedthrough's out gate drives registers on the south edge whose
+       leaf nets read about 30 ps later on the global route than on the
+       placement estimates that the tree is balanced on.
+   * - Clock slew, TT
+     - 73.4 ps against 60 on 79 register clock pins, worst
+       ``u_feedthrough.out_data[5]/CLK``
+     - The same leaf nets.
+   * - Hold, FF
+     - -1.2 ps on two endpoints, worst ``u_cbus_station.data_q[92]`` to
+       ``u_dispatch.u_queue.g_slot[3].data[92]``
+     - The global route's repair left +15.0 ps; the routed wires came
+       faster, and the routed ECO has no move for a path of LVT cells.
 
 The README adds that the block is not signed off, and the release record
 lists what was not run. Two assumptions of this note also wait for the

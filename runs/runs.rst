@@ -292,6 +292,56 @@ placement parasitics. Area is standard cells and macros.
      - 0 after round 6; deck clean
      - 15,953.4 cells (sign-off)
 
+   * - release 1.2: make signoff on a clean checkout, 14 threads (record "Release 1.2")
+     - 95d49df
+     - GDS, views, whole sign-off run (27 checks passed; fails: port skew 77.7 ps, clock slew 73.4 ps at TT, hold -1.2 ps at FF), hand-off views
+     - +19.3
+     - 0
+     - +8.4 at SS, -1.2 at FF
+     - 0
+     - 0 after round 7; deck clean
+     - 16,168.3 cells (sign-off)
+
+   * - trial G: out-and-back chains, sized scan_mode tree, 35% slew margin at global route (record "Release 1.2")
+     - 1a6220b's global placement, flow of 95d49df in its last form
+     - global route with repair
+     - +5.7 (tree), +46.67 (global route)
+     - 0
+     - +15.02 (global route)
+     - 0
+     - not run
+     - 1,008 + 28 + 12 + 2 hold buffers; port registers -38.3 to +85.5 ps at global route
+
+   * - trial H: clock gates balanced again on the global route (record "Release 1.2")
+     - trial G's tree
+     - global route, stopped by EST-0104 in its repair
+     - -71.25 after the gate moves
+     - -1.32 (TNS -1,315.70 ps)
+     - -109.4
+     - 0
+     - not run
+     - 91 of 156 gates moved
+
+   * - trial I: port gates and registers moved on a global route of the tree (record "Release 1.2")
+     - trial G's placement, 45c2399 without pin access
+     - global route with repair
+     - +45.23 (global route)
+     - 0
+     - +15.01 (global route)
+     - 0
+     - not run
+     - port registers -52.8 to +73.0 ps at global route
+
+   * - trial J: as trial I, with pin access (record "Release 1.2")
+     - trial G's placement, 45c2399
+     - global route with repair
+     - +45.01 (global route)
+     - 0
+     - +15.00 (global route)
+     - 0
+     - not run
+     - port registers -68.5 to +36.5 ps at global route
+
    * - release 1.1: make signoff on a clean checkout, 14 threads (record "Release 1.1")
      - 1a6220b
      - GDS, views, whole sign-off run (25 checks passed; fails: port skew 58.9 ps, three slew pins, two stale pending rows), hand-off views

@@ -11,7 +11,7 @@ and each drive has a 64-bin latency histogram. It is one flat ASAP7 block,
 transport (north) and the drive-side root complex (south), with 15 SRAM
 macros in a row along the south edge.
 
-![Release 1.1, final routed layout with fill](runs/routed-release-1.1.png)
+![Release 1.2, final routed layout with fill](runs/routed-release-1.2.png)
 
 The specification is in `doc/`: `specification.rst` (the plan with its
 floorplan, budgets and clocking), `interface.rst` (ports, registers and the
@@ -24,53 +24,45 @@ items).
 
 ## Status
 
-Not signed off. Release 1.1 is commit 1a6220b: `make signoff THREADS=14
+Not signed off. Release 1.2 is commit 95d49df: `make signoff THREADS=14
 SIGNOFF_CORES=12` ran on it once, from a fresh clone with an empty
 `build/`, from synthesis to GDS, views, the whole `signoff run` and our own
-scripts, in 2 h 51 min 33 s (record "Release 1.1: make signoff from a clean
-checkout"); `make handoff` then ran in the same clone. Its verdict is
-SIGNOFF FAIL with 25 checks passed. Closed in that run: setup and hold at
-every corner (setup +14.7 ps at SS, hold +1.4 ps at FF), every pin's
-capacitance, detailed routing (no violation), LVS, DRC, IR drop (1.58%),
-clock slew (51.9 ps), the scan ports, every scan chain's shift, the
-four-state run, the SLVT share (8.1%), both latency bounds on the RTL and
-the routed netlist, and the floorplan checks. Open, each a row of
-`signoff/pending` with its figure and cause:
+scripts (record "Release 1.2: make signoff from a clean checkout"); `make
+handoff` then ran in the same clone. Its verdict is SIGNOFF FAIL with 27
+checks passed.
 
-- port-register skew 58.9 ps at SS against 58.8, on one of 1,173 port
-  registers (`u_dispatch.u_buffer.drv_dsp_valid`, early); TT and FF pass;
-- three pins over the slew limit at SS (the completion clock gate's SE at
-  343.4 ps, two in-flight write D pins at 329.0 ps, against 320).
+Closed in that run: setup at every corner (+19.3 ps at SS), slew and
+capacitance on every data pin (the worst slew 262.6 ps at SS, where release
+1.1 had three pins over, worst 343.4 ps), detailed routing (no violation),
+LVS, DRC, IR drop (1.10%), the scan ports, every scan chain's shift (all 17
+chains now run out and back, both ends by the west edge), the four-state
+run and both latency bounds. The `scan_mode` tree is sized by rule and
+built again after the tree step's gate moves, and both scan trees are
+checked for slew at the tree step, the global route and on the routed
+wires. Open, each a row of `signoff/pending` with its figure, best figure
+and cause:
 
-Two more sign-off items failed only because the release commit still held
-release 1.0's rows for hold and capacitance, under which nothing fails any
-more; those rows are gone since. `make signoff` exited with status 2:
-`signoff run` failed, and of our own scripts the bus plan read -0.3 ps of
-hold at BC on the command bus's west half (sign-off: +1.4 ps at FF), since
-it read the SPEF once for both corners. It now reads it once a corner, and
-reads +1.4 ps there and passes on the release database. Every other script
-passed.
+- port-register skew 77.7 ps at SS against 58.8 (261 of 1,172 over), 66.8
+  ps at TT and 62.1 ps at FF, led by the feedthrough's `out_data`
+  registers, late (release 1.1: 58.9 ps at SS, one register);
+- clock slew 73.4 ps at TT against 60 on 79 register clock pins, the same
+  registers' leaves on the south edge (release 1.1: 51.9 ps, passed);
+- hold -1.2 ps at FF on two endpoints (release 1.1: +1.4 ps, passed).
 
-A rerouting ECO on the routed database, kept outside the flow (record
-"Rerouting ECO on the routed database"), met every class that sign-off
-failed in release 1.0 on the extracted wires before its changes were
-routed, but its detailed routing in a fresh session redid a whole first
-pass over the die and found violations where only a few nets had lost
-their wires (587 a third of the way through with six nets' wires removed;
-1.6 million with the ECO's wires extracted in the same session). On the release 1.1 database, with
-extraction in a session of its own, its repairs met hold and moved the
-port registers' clocks before routing (its report still listed the three
-slew pins), but the first detailed pass took 52 min at
-6 threads and ended with 1,850 violations, and the second went over the
-whole die again; it was stopped. So the flow's ECO is still the
-threshold-voltage swaps. After the release those gained a slew move (the
-drivers of pins over the limit to SLVT where hold allows): on the release
-1.1 database it leaves one slew pin, the clock gate's SE at 324.8 ps, in a
-session of its own; no routed pass or sign-off has run with it yet. The
-tree step now also moves port registers one by one toward the registers'
-mean (trial F of the release record): on the global route they read -39.4
-to +43.2 ps, against -59.1 to +54.5 ps for release 1.1, with the same setup
-and hold after repair; it has not been routed either.
+The port skew and the clock slew share one cause: the feedthrough's out
+gate drives registers on the south edge whose leaf nets the global route
+and the routed wires put about 30 ps later than the placement estimates on
+which the tree is balanced. Two trials after the release moved that gate
+on a global route of the finished tree (the commit after the release keeps
+the second form, not yet routed): they read -52.8 to +73.0 and -68.5 to
++36.5 ps on the global route, against -38.3 to +85.5 for the release's
+flow. Spare cells were built and passed sign-off's logic checks on a
+scratch database but are not in the release (branch `spare-cells`; record
+"Release 1.2", section Spare cells).
+
+Release 1.1 (commit 1a6220b, record "Release 1.1: make signoff from a
+clean checkout") read SIGNOFF FAIL with 25 passed: port skew 58.9 ps at SS
+and three slew pins.
 
 Release 1.0 (commit 8b8a281, record "Release 1.0: make signoff from a clean
 checkout") read SIGNOFF FAIL with 25 passed: hold -2.5 ps at FF, port skew
@@ -91,8 +83,8 @@ passes are of fc0d724.
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.1 run (commit 1a6220b,
-`make signoff` on a clean checkout, record "Release 1.1"): the flow's
+Every figure in the table comes from the release 1.2 run (commit 95d49df,
+`make signoff` on a clean checkout, record "Release 1.2"): the flow's
 stage logs for placement, tree and global routing, the `signoff run` of
 that command for the routed rows, bench, coverage and mutants, and our own
 scripts that it ran. Figures of the earlier passes are in their records.
@@ -106,39 +98,38 @@ scripts that it ran. Figures of the earlier passes are in their records.
 | Feedthrough latency | exactly 1 cycle | 1 | `signoff run` bench, every run that moves words |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 90% | `signoff run` mutants |
 | Coverage (lines / branches) | 90% / 90% | 100% / 100% | `signoff run` coverage |
-| Cells | 102,000 planned (the requirements estimate about 51,000) | 112,052 at synthesis (ABC's area script), 120,414 placed after the tree and repairs; about twice the estimate, as the specification's section Outline explains | `signoff run` |
+| Cells | 102,000 planned (the requirements estimate about 51,000) | 112,052 at synthesis (ABC's area script), 122,606 placed after the tree and repairs; about twice the estimate, as the specification's section Outline explains | `signoff run` |
 | Core utilisation at floorplan | 52% | 52.0% (synthesised cells and macros), 56.2% placed with taps | `scripts/check_floorplan.tcl` |
 | Outline | 8:1 | 540 x 67.5 um die (36,450 um2) | `scripts/check_floorplan.tcl`, `signoff run` goals |
-| Setup WNS at SS after placement | -59 ps or better | +40.0 ps (placement estimate) | `make place` |
-| Setup WNS at SS after the clock tree | no violation | +1.7 ps, TNS 0 (placement estimate) | `make cts` |
-| Hold WNS after the clock tree | no violation | +9.6 ps, with 1,656 hold buffers | `make cts` |
-| Register clock skew | port registers within 5% of the period (58.8 ps) of the mean | sign-off port skew 58.9 ps at SS, one of 1,173 port registers over (open), 49.6 ps at TT, 44.8 ps at FF; registers 128.7 ps at SS; clock slew 51.9 ps | `signoff run`, `make clock-report` |
-| Global routing overflow | none | 0 (1,125,535 um) | `make grt` |
-| Detailed routing | no violation | 0 after 6 rounds (38,010 / 3,282 / 2,069 / 25 / 2 / 0), 1 h 27 min 55 s on 14 threads, 40.4 GB | `make route` |
-| Timing at SS and FF, routed, both modes | no violation | setup +14.7 ps at SS, +192.7 ps at TT, +235.0 ps at FF; hold +9.0 ps at SS, +8.2 ps at TT, +1.4 ps at FF | `signoff run` |
-| Static IR drop | at most 3% | 1.58% (11.1 mV on VSS; VDD 1.23%), 39.9 mW | `signoff run` |
-| SLVT share | at most 35% of cells | 8.1% of logic cells | `make slvt-share` |
-| DRC, LVS, antennas | clean | deck DRC no marker, LVS clean (metal traced to the cells' pins; the kit has no LVS deck), antennas 0 in the flow (the kit has no rules for sign-off); no pin over its capacitance limit; three pins over the slew limit at SS, worst 343.4 ps against 320 (open) | `signoff run` |
+| Setup WNS at SS after placement | -59 ps or better | +40.4 ps (placement estimate) | `make place` |
+| Setup WNS at SS after the clock tree | no violation | +5.7 ps, TNS 0 (placement estimate) | `make cts` |
+| Hold WNS after the clock tree | no violation | -17.2 ps after 1,008 hold buffers and legalisation (missed; the global route's repair takes it to +15.0 ps) | `make cts` |
+| Register clock skew | port registers within 5% of the period (58.8 ps) of the mean | sign-off port skew 77.7 ps at SS, 261 of 1,172 port registers over (open), 66.8 ps at TT and 62.1 ps at FF (open); registers 144.0 ps at SS; clock slew 73.4 ps at TT on 79 pins, against 60 (open) | `signoff run`, `make clock-report` |
+| Global routing overflow | none | 0 (1,130,332 um) | `make grt` |
+| Detailed routing | no violation | 0 after 7 rounds (38,158 / 3,619 / 2,264 / 40 / 8 / 8 / 0), 1 h 50 min 1 s on 14 threads with trials running beside it, 40.5 GB | `make route` |
+| Timing at SS and FF, routed, both modes | no violation | setup +19.3 ps at SS, +189.0 ps at TT, +270.4 ps at FF; hold +8.4 ps at SS, +6.4 ps at TT, -1.2 ps at FF on two endpoints (open) | `signoff run` |
+| Static IR drop | at most 3% | 1.10% (7.7 mV on VDD; VSS 1.06%), 40.3 mW | `signoff run` |
+| SLVT share | at most 35% of cells | 7.8% of logic cells (9,495 of 122,051) | `make slvt-share` |
+| DRC, LVS, antennas | clean | deck DRC no marker, LVS clean (metal traced to the cells' pins; the kit has no LVS deck), antennas 0 in the flow (the kit has no rules for sign-off); no pin over its capacitance limit (worst 19.78 fF against 23.04) or its slew limit (worst 262.6 ps at SS against 320) | `signoff run` |
 
 Known weaknesses: four surviving mutants in all logic and two in control
 logic change nothing that the interface specification bounds at the ports
 (the mutant run's notes list them; one of the two in control logic only
 makes a weight write finish earlier, which the specification does not
-bound); the tree's skew (128.7 ps at SS); the SRAM Liberty has a typical
-view only, so SRAM figures are estimates; the scan chains end far from
-their west-edge ports, and repair buffered the wire to each scan-out
-buffer so that a register's own load hung on its far end (the cause of the
-fourth pass's worst path and of trial D's; the tree step now takes such
-trees out, but the chains are not yet stitched out and back); the tree
-balances port registers on placement estimates only, and nothing after it
-moved a single register's clock in release 1.1 (its `drv_dsp_valid` read
--59.1 ps on the global route and -58.9 ps at sign-off; the move the tree
-step has since gained is judged at global route only); our clock report counts
-1,158 port registers where sign-off counts 1,173 (it read the same extremes
-as sign-off on release 1.1: -58.9 to +57.3 ps); the routed-database ECO
-times with the flow's constraints, which leave the scan enable free, so it
-read hold -5.9 ps on release 1.1 where sign-off, one mode at a time, reads
-+1.4 ps; the selection-loop region, tried once, overflowed global routing
+bound); the tree's skew (144.0 ps at SS); the SRAM Liberty has a typical
+view only, so SRAM figures are estimates; the tree balances clock gates
+and port registers on placement estimates, which put the feedthrough's
+south-edge leaves about 30 ps early, and a gate moved later in the same
+session stops the resizer (EST-0104), so the move on a global route of the
+tree that the commit after the release makes leaves every repair to the
+next stage; our clock report counts 1,158 port registers where sign-off
+counts 1,172 (it read the same worst, +77.7 ps at SS, on the release 1.2
+database); the routed-database ECO's only hold move takes SLVT cells on a
+failing path back to LVT, and the two paths at -1.2 ps hold only LVT cells
+(a flop and an INVx1), so it changed nothing; the spare cells wait on
+branch `spare-cells`, built on the flow before this release; sizing,
+buffering and clock-pin moves inside the detailed route's own session, on
+its extracted wires, have not been tried; the selection-loop region, tried once, overflowed global routing
 at its west edge; synthesis merged the in-flight pairs' read-row registers
 with `u_completion.stage1_tag`, so the read row has no register beside the
 banks as the specification plans (the bus plan notes it).
