@@ -23,13 +23,10 @@ events in front of each bank.
 
 The positions in the first table come from the routed database of the run
 record "Fourth pass" (RTL of commit fc0d724, flow of a21d96e). The layers
-and slack come from the release 1.1 run (record "Release 1.1: make signoff
-from a clean checkout", commit 1a6220b): ``make bus-layers`` as that run
-ran it, and ``make bus-plan-slack`` run again on its final database with
-the script of the commit after it, which reads the SPEF once for each
-corner (the run's own, which read it once for both, read -0.3 ps of hold on
-the command bus's west half). Its placement differs from the fourth
-pass's, so the positions are those of the earlier pass.
+and slack come from the release 1.2 run (record "Release 1.2: make signoff
+from a clean checkout", commit 95d49df): ``make bus-layers`` and ``make
+bus-plan-slack`` as that run ran them. Its placement differs from the
+fourth pass's, so the positions are those of the earlier pass.
 
 
 Buses and stations
@@ -140,11 +137,13 @@ the histogram banks (median x = 151 um), so the command word makes much of
 its way east inside the queue and the selector. In the record "Third pass"
 the worst setup path of the sign-off lay inside the queue's head. In the
 fourth pass it is the selection loop (record "Fourth pass", section
-Routed-database ECO). In the release 1.1 run every segment of the
-command, return and management buses meets setup by 156.9 ps or more (the
-management request's east half the least), and sign-off's worst setup path (+14.7 ps) runs
-through the selection loop, from a drive's ``commit_q`` to the command
-queue's ``head_word``.
+Routed-database ECO). In the release 1.2 run every segment of the
+command, return and management buses meets setup by 261.4 ps or more (the
+management request's east half the least), and sign-off's worst setup
+path (+19.3 ps) runs from ``ft_in_data[1]`` to the feedthrough's
+``out_data[1]``. The command bus's east half misses hold by 1.2 ps at FF,
+from the station's ``data_q[92]`` to the command queue's slot 3, and so
+``make bus-plan-slack`` failed in that run, as sign-off's hold did.
 
 Synthesis keeps 22 of the 46 management request bits, because the east
 units use only the low 8 bits of write data. It also merges each bank
@@ -165,7 +164,7 @@ Segments that end or start at an SRAM macro rest on the macro's
 typical-only Liberty, and their slack figures are estimates (marked e).
 
 .. Table written by scripts/bus_plan_rst.py from the outputs of make bus-layers and make
-   bus-plan-slack on the release 1.1 run's final database.
+   bus-plan-slack in the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -181,265 +180,265 @@ typical-only Liberty, and their slack figures are estimates (marked e).
      - Setup ps
      - Hold ps
    * - Command bus, west half
-     - 330
-     - 433
-     - 1,123
-     - 274
-     - 501
-     - 2
-     - 2,662
-     - 835.8
-     - 1.4
+     - 435
+     - 642
+     - 1,057
+     - 189
+     - 682
+     - 9
+     - 3,015
+     - 886.0
+     - 12.8
    * - Command bus, east half
-     - 2,241
-     - 2,825
-     - 6,917
-     - 3,470
-     - 14,754
-     - 1,188
-     - 31,395
-     - 254.1
-     - 5.2
+     - 2,118
+     - 2,741
+     - 6,931
+     - 3,764
+     - 14,919
+     - 1,145
+     - 31,619
+     - 380.1
+     - -1.2
    * - Command credit, east half
      - 0
      - 1
-     - 2
+     - 5
+     - 1
+     - 38
      - 0
-     - 35
-     - 0
-     - 39
-     - 926.6
-     - 27.4
+     - 45
+     - 976.4
+     - 12.1
    * - Command credit, west half
-     - 11
-     - 13
-     - 17
+     - 15
+     - 16
+     - 7
      - 0
      - 0
      - 0
-     - 41
-     - 823.5
-     - 18.1
+     - 38
+     - 827.2
+     - 57.0
    * - Return bus, east half
-     - 209
-     - 324
-     - 883
-     - 555
-     - 2,082
-     - 73
-     - 4,127
-     - 767.7
-     - 14.1
-   * - Return bus, west half
-     - 386
-     - 844
-     - 439
-     - 145
-     - 178
-     - 37
-     - 2,029
-     - 814.4
-     - 10.1
-   * - Return credit, west half
-     - 2
-     - 3
-     - 12
-     - 24
-     - 104
-     - 0
-     - 145
-     - 903.6
-     - 59.1
-   * - Return credit, east half
-     - 9
-     - 24
-     - 29
-     - 8
-     - 105
-     - 2
-     - 176
-     - 568.0
-     - 19.3
-   * - Management request, west half
-     - 140
-     - 410
-     - 764
-     - 157
-     - 332
-     - 1
-     - 1,804
-     - 795.7
-     - 49.1
-   * - Management request, east half
-     - 615
-     - 665
-     - 1,611
-     - 1,097
-     - 4,132
-     - 218
-     - 8,339
-     - 156.9
-     - 45.6
-   * - Management response, east half
-     - 740
-     - 1,487
-     - 1,554
-     - 1,760
-     - 7,959
-     - 227
-     - 13,726
-     - 616.7
-     - 26.4
-   * - Management response, west half
-     - 140
-     - 452
-     - 1,000
-     - 226
-     - 707
-     - 1
-     - 2,525
-     - 602.1
-     - 18.8
-   * - Feedthrough, north half
-     - 363
-     - 2,795
-     - 577
-     - 8,948
-     - 293
-     - 1,932
-     - 14,909
-     - 113.5
-     - 18.6
-   * - Feedthrough, south half
-     - 629
-     - 1,499
-     - 791
-     - 2,422
-     - 582
-     - 689
-     - 6,611
-     - 295.0
-     - 50.7
-   * - In-flight write, east to pairs
-     - 480
-     - 1,576
-     - 2,293
-     - 3,065
-     - 4,195
-     - 873
-     - 12,481
-     - 476.7
-     - 38.0
-   * - In-flight write, pairs to banks
-     - 942
-     - 1,332
-     - 4,338
-     - 1,145
-     - 2,199
-     - 57
-     - 10,014
-     - 539.8 e
-     - 16.2 e
-   * - In-flight read, east to banks
-     - 162
-     - 410
-     - 831
-     - 584
-     - 524
-     - 70
-     - 2,582
-     - 454.2 e
-     - 9.7 e
-   * - In-flight return, banks to east
-     - 1,554
-     - 1,018
-     - 3,995
-     - 2,230
-     - 6,435
-     - 349
-     - 15,582
-     - 459.4 e
-     - 236.1 e
-   * - Histogram events, east to banks
-     - 328
-     - 599
-     - 472
-     - 217
-     - 630
-     - 50
-     - 2,297
-     - 592.6
-     - 16.2
-   * - Histogram read data, to station
-     - 570
-     - 788
-     - 590
-     - 630
-     - 4,611
-     - 20
-     - 7,209
-     - 680.5
-     - 26.4
-   * - Dispatch, buffer to pins
-     - 1,511
-     - 835
-     - 2,586
-     - 226
-     - 1,445
-     - 59
-     - 6,662
-     - 294.4
-     - 28.8
-   * - Dispatch ready, pin to buffer
-     - 9
+     - 269
+     - 523
+     - 947
+     - 517
+     - 2,012
      - 46
-     - 52
-     - 26
-     - 71
+     - 4,313
+     - 720.9
+     - 7.2
+   * - Return bus, west half
+     - 409
+     - 938
+     - 506
+     - 216
+     - 116
      - 0
-     - 204
-     - 169.7
-     - 72.1
-   * - Drive completion, pins to input
-     - 746
-     - 119
-     - 968
-     - 211
-     - 1,938
-     - 118
-     - 4,098
-     - 185.8
-     - 9.5
-   * - Drive completion ready
-     - 10
-     - 17
+     - 2,186
+     - 823.2
+     - 24.5
+   * - Return credit, west half
+     - 0
+     - 1
      - 12
-     - 2
-     - 102
-     - 0
-     - 143
-     - 333.1
-     - 83.5
-   * - Drive credit, pins to drives
-     - 105
-     - 60
-     - 167
-     - 54
-     - 59
+     - 12
+     - 106
      - 6
-     - 450
-     - 277.9
-     - 27.2
-   * - Congestion, pins to drives
+     - 137
+     - 899.9
+     - 49.5
+   * - Return credit, east half
+     - 11
+     - 29
+     - 19
+     - 32
+     - 145
+     - 0
+     - 236
+     - 574.4
+     - 46.0
+   * - Management request, west half
+     - 142
+     - 381
+     - 672
+     - 174
+     - 408
+     - 1
+     - 1,779
+     - 847.5
+     - 31.7
+   * - Management request, east half
+     - 435
+     - 648
+     - 1,947
+     - 1,116
+     - 3,963
+     - 263
+     - 8,371
+     - 261.4
+     - 18.0
+   * - Management response, east half
+     - 1,016
+     - 1,668
+     - 1,869
+     - 1,751
+     - 7,481
+     - 133
+     - 13,918
+     - 632.4
+     - 14.7
+   * - Management response, west half
+     - 113
+     - 452
+     - 799
+     - 215
+     - 947
+     - 2
+     - 2,527
+     - 588.2
+     - 52.5
+   * - Feedthrough, north half
+     - 664
+     - 3,663
+     - 735
+     - 8,655
+     - 201
+     - 1,568
+     - 15,486
+     - 19.8
+     - 19.0
+   * - Feedthrough, south half
+     - 560
+     - 1,568
+     - 931
+     - 2,593
+     - 807
+     - 554
+     - 7,013
+     - 219.7
+     - 69.3
+   * - In-flight write, east to pairs
      - 447
-     - 1,045
-     - 895
-     - 744
-     - 147
+     - 1,533
+     - 2,350
+     - 3,197
+     - 4,077
+     - 1,051
+     - 12,655
+     - 341.9
+     - 27.8
+   * - In-flight write, pairs to banks
+     - 1,005
+     - 1,753
+     - 4,381
+     - 1,072
+     - 2,469
+     - 110
+     - 10,791
+     - 516.4 e
+     - 20.2 e
+   * - In-flight read, east to banks
+     - 110
+     - 359
+     - 815
+     - 578
+     - 608
+     - 64
+     - 2,533
+     - 445.2 e
+     - 18.3 e
+   * - In-flight return, banks to east
+     - 1,624
+     - 1,066
+     - 4,142
+     - 2,207
+     - 6,212
+     - 483
+     - 15,734
+     - 420.6 e
+     - 207.4 e
+   * - Histogram events, east to banks
+     - 298
+     - 557
+     - 412
+     - 218
+     - 697
      - 25
-     - 3,303
-     - 266.5
-     - 25.9
+     - 2,207
+     - 590.8
+     - 16.4
+   * - Histogram read data, to station
+     - 867
+     - 1,025
+     - 853
+     - 525
+     - 4,228
+     - 8
+     - 7,506
+     - 683.7
+     - 14.7
+   * - Dispatch, buffer to pins
+     - 1,408
+     - 730
+     - 2,784
+     - 264
+     - 1,323
+     - 58
+     - 6,567
+     - 274.9
+     - 52.8
+   * - Dispatch ready, pin to buffer
+     - 11
+     - 51
+     - 29
+     - 26
+     - 92
+     - 0
+     - 209
+     - 101.7
+     - 23.5
+   * - Drive completion, pins to input
+     - 770
+     - 146
+     - 1,178
+     - 244
+     - 1,705
+     - 159
+     - 4,202
+     - 181.1
+     - 13.0
+   * - Drive completion ready
+     - 1
+     - 2
+     - 20
+     - 15
+     - 102
+     - 1
+     - 141
+     - 263.6
+     - 127.6
+   * - Drive credit, pins to drives
+     - 149
+     - 64
+     - 132
+     - 55
+     - 51
+     - 9
+     - 460
+     - 234.9
+     - 21.5
+   * - Congestion, pins to drives
+     - 470
+     - 935
+     - 846
+     - 863
+     - 171
+     - 24
+     - 3,309
+     - 271.9
+     - 24.3
 
 The long runs follow the layer plan. The east halves of the command bus,
 the return bus and the management response, which cross over the macros,
