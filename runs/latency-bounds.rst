@@ -309,3 +309,12 @@ record "Release 1.1: make signoff from a clean checkout") ran the same two
 targets, on the RTL and on its own routed netlist. Both gave exactly the
 figures of release 1.0 above, case by case (the same ``LATENCY`` lines,
 the same counts), and both ended ``BENCH PASS`` and ``LATENCY PASS``.
+
+Release 1.2
+-----------
+
+The release 1.2 run (commit 95d49df, ``make signoff`` on a clean checkout,
+record "Release 1.2: make signoff from a clean checkout") ran the same two
+targets, on the RTL and on its own routed netlist. Both gave exactly the
+figures of release 1.0 above, case by case (the same ``LATENCY`` lines,
+the same counts), and both ended ``BENCH PASS`` and ``LATENCY PASS``.

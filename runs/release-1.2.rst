@@ -120,8 +120,9 @@ been routed.
 The run
 -------
 
-The clone began at 09:57:52 and ``make signoff`` ended at 13:4x. It
-exited with status 2, since ``signoff run`` failed. Trials H, I and J ran
+The clone began at 09:57:52 and ``make signoff`` ended at 13:33:16: 3 h
+35 min 24 s of wall clock. It exited with status 2, since ``signoff run``
+failed and so did one of our own scripts. Trials H, I and J ran
 beside it at 4 threads from the global route on, so its stage times from
 there are longer than on an idle machine. Stage times from the flow's logs
 (14 threads):
@@ -164,8 +165,8 @@ there are longer than on an idle machine. Stage times from the flow's logs
      - clocks, its longest group, 1,238 s
      - SIGNOFF FAIL, 27 passed
    * - Own scripts
-     - see below
-     -
+     - 12 min
+     - all pass but the bus plan slack (below)
 
 Lines of the run's output (items cut at 160 characters)::
 
@@ -180,6 +181,20 @@ Lines of the run's output (items cut at 160 characters)::
             fail port_skew/func/FF/clk: 0.06209 ns (at most 0.0588), u_feedthrough.out_data[185]$_DFF_P_/CLK at 0.3434, mean 0.2813; 35 of 1172 port registers over
             fail slew/shift/TT: 73.383 ps (at most 60), u_feedthrough.out_data[5]$_DFF_P_/CLK; 79 of 16201 pins over
     SIGNOFF FAIL mikkeli_fde (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+Our own scripts in the same command, on the final database and netlist:
+the four-state run passed, the scan shift passed through all 17 chains
+(1,001 to 1,017 flops on ``clk``, 68 on ``mgmt_clk``), the clock report
+read port registers from -35.5 to +77.7 ps at SS and -26.2 to +62.1 ps at
+FF (the same worst as sign-off), the SLVT share was 7.8% of logic cells
+(9,495 of 122,051), the floorplan check passed, and both latency runs
+passed with the figures of the record "Latency bounds". The bus plan slack
+failed on the command bus's east half::
+
+    FAIL command bus, east half: hold slack -1.2 ps at BC
+
+which is sign-off's hold miss at FF, on the path from the station's
+``data_q[92]`` to the command queue.
 
 Sign-off's figures, against release 1.1:
 
