@@ -250,6 +250,11 @@ sign-off's report::
          0.0026    0.3140   library hold time
         -0.0012   slack (VIOLATED)
 
+``make handoff THREADS=4`` then wrote and passed all 13 views in the same
+clone in 4 min 34 s::
+
+    HANDOFF PASS: 13 views in build/handoff
+
 Layout picture of the final database (6_final.odb written as DEF by
 scripts/write_def.tcl and drawn by scripts/layout_picture.py without the
 supply nets): routed-release-1.2.png.
