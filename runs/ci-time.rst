@@ -77,3 +77,10 @@ A run on a clean clone of 17f916b (release 1.1's records), with an empty
 HOME, passed in 16 min 58 s (1,018 s), beside a timing run of an ECO trial
 and a ``signoff run --only slack,electrical`` of 8 cores. It ended with
 ``exit 0`` after the goals run's ``SIGNOFF PARTIAL ... 4 passed``.
+
+A run on a clean clone of 45c2399 (release 1.2's flow with the tree step's
+global-route port move), with an empty HOME, passed in 18 min 25 s (1,105
+s), beside the release run's last sign-off groups, its own scripts and two
+trials at 4 threads. It ended with ``EXIT 0`` after ``SIGNOFF PARTIAL ...
+4 passed``. Its placement runs the out-and-back scan stitch and the sized
+``scan_mode`` tree of release 1.2.
