@@ -250,6 +250,16 @@ sign-off's report::
          0.0026    0.3140   library hold time
         -0.0012   slack (VIOLATED)
 
+With the new pending rows copied into the clone, ``signoff run --only
+slack,clocks -j 4 --out build/signoff-pending`` on the release database
+gave::
+
+    OPEN  slack        40 of 42 items passed, 349 s
+    OPEN  clocks       11 of 16 items passed, 1156 s
+    SIGNOFF PARTIAL mikkeli_fde (not signed off): 0 passed; open: slack, clocks; not run: lock, design, ...
+
+so every item that fails in those groups is under one of the three rows.
+
 ``make handoff THREADS=4`` then wrote and passed all 13 views in the same
 clone in 4 min 34 s::
 

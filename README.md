@@ -52,6 +52,9 @@ and cause:
 `make signoff` exited with status 2 after 3 h 35 min 24 s: `signoff run`
 failed, and of our own scripts the bus plan slack failed on the same
 -1.2 ps hold path (the command bus's east half). Every other script passed.
+With those rows, `signoff run --only slack,clocks` on the release database
+reads SIGNOFF PARTIAL with both groups open and nothing failing outside
+the rows.
 
 The port skew and the clock slew share one cause: the feedthrough's out
 gate drives registers on the south edge whose leaf nets the global route
