@@ -84,3 +84,7 @@ s), beside the release run's last sign-off groups, its own scripts and two
 trials at 4 threads. It ended with ``EXIT 0`` after ``SIGNOFF PARTIAL ...
 4 passed``. Its placement runs the out-and-back scan stitch and the sized
 ``scan_mode`` tree of release 1.2.
+
+A run on a clean clone of 5803cf9 (release 1.2's records), with an empty
+HOME, passed in 18 min 45 s, beside the release's
+partial sign-off run. It ended with ``EXIT 0``.
