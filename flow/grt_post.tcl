@@ -37,6 +37,10 @@ proc grt_timing_repair {} {
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 }
+# Hold paths between clock branches take more margin in every hold repair below (flow/grt_branch.tcl)
+source [file join [file dirname [info script]] grt_branch.tcl]
+estimate_parasitics -global_routing
+grt_branch_margin $::env(GRT_BRANCH_HOLD_MARGIN)
 grt_timing_repair
 
 # Slew and capacitance once more, since the timing repairs resize and buffer after the first slew
@@ -70,6 +74,7 @@ proc grt_slew_hold {round} {
 }
 grt_slew_hold 1
 grt_slew_hold 2
+grt_branch_margin_end
 puts "Placement violations: [check_placement -verbose]"
 global_connect
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
