@@ -45,9 +45,15 @@ proc grt_clock_pin {pin} {
     }
     return ""
 }
+# Called before every hold repair of the stage, since the repairs between them move hold slack (on trial
+# B1 of record "Release 1.4", chosen once before the first repair, a path from the return gate to the
+# skid gate read +31.2 ps then and +16.4 ps at the end, outside the margin). Registers chosen once keep
+# the margin to the end of the stage.
+set ::grt_branch_pins [dict create]
 proc grt_branch_margin {margin} {
     set sdc [file join [file dirname $::env(FLOW_SDC)] common.sdc]
-    set text [read [set file [open $sdc]]]
+    set file [open $sdc]
+    set text [read $file]
     close $file
     if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> base]} {
         error "branch hold margin: no hold uncertainty for all clocks in $sdc"
@@ -58,7 +64,7 @@ proc grt_branch_margin {margin} {
                       -endpoint_path_count 1] {
         lappend rows [list [get_property $path startpoint] [get_property $path endpoint]]
     }
-    set pins [dict create]
+    set new {}
     set branches [dict create]
     foreach row $rows {
         lassign $row start end
@@ -68,22 +74,26 @@ proc grt_branch_margin {margin} {
         set from [grt_clock_branch [sta::sta_to_db_pin $launch]]
         set to [grt_clock_branch [sta::sta_to_db_pin $capture]]
         if {$from eq $to} continue
-        dict set pins [get_full_name $capture] $capture
         dict incr branches "$from -> $to"
+        set name [get_full_name $capture]
+        if {[dict exists $::grt_branch_pins $name]} continue
+        dict set ::grt_branch_pins $name $capture
+        lappend new $capture
     }
-    set ::grt_branch_pins [dict values $pins]
-    puts "Branch hold margin: [llength $rows] hold endpoints within $window ps, [dict size $pins] registers\
-        reached from another clock branch take [expr {$base + $margin}] ps of hold uncertainty"
+    puts "Branch hold margin: [llength $rows] hold endpoints within $window ps, [llength $new] more registers\
+        reached from another clock branch take [expr {$base + $margin}] ps of hold uncertainty\
+        ([dict size $::grt_branch_pins] in all)"
     foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $branches] 0 39] {
         puts "  $count paths $pair"
     }
-    if {[llength $::grt_branch_pins]} {
-        set_clock_uncertainty -hold [expr {$base + $margin}] $::grt_branch_pins
+    if {[llength $new]} {
+        set_clock_uncertainty -hold [expr {$base + $margin}] $new
     }
 }
 proc grt_branch_margin_end {} {
-    puts "Hold with the branch margin on [llength $::grt_branch_pins] clock pins:"
+    set pins [dict values $::grt_branch_pins]
+    puts "Hold with the branch margin on [llength $pins] clock pins:"
     report_worst_slack -min
-    if {[llength $::grt_branch_pins]} { unset_clock_uncertainty -hold $::grt_branch_pins }
-    puts "Branch hold margin taken off [llength $::grt_branch_pins] clock pins"
+    if {[llength $pins]} { unset_clock_uncertainty -hold $pins }
+    puts "Branch hold margin taken off [llength $pins] clock pins"
 }

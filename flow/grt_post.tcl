@@ -35,12 +35,11 @@ proc grt_timing_repair {} {
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
         -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    grt_branch_margin $::env(GRT_BRANCH_HOLD_MARGIN)
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 }
 # Hold paths between clock branches take more margin in every hold repair below (flow/grt_branch.tcl)
 source [file join [file dirname [info script]] grt_branch.tcl]
-estimate_parasitics -global_routing
-grt_branch_margin $::env(GRT_BRANCH_HOLD_MARGIN)
 grt_timing_repair
 
 # Slew and capacitance once more, since the timing repairs resize and buffer after the first slew
@@ -67,6 +66,7 @@ proc grt_slew_hold {round} {
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew_$round.rpt
     estimate_parasitics -global_routing
+    grt_branch_margin $::env(GRT_BRANCH_HOLD_MARGIN)
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
     global_route -start_incremental
     detailed_placement
