@@ -995,6 +995,15 @@ Implementation rules
      - Double spacing on the inner nets; estimated on M5 before routing.
    * - Timing corners
      - Setup at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+   * - Hold repair
+     - On the global route's wires, with 15 ps of margin at both corners.
+       A register that a hold path from another clock branch reaches (the
+       nearest clock gates above its two registers differ, or one has none)
+       takes 12 ps more hold uncertainty on its clock pin during those
+       repairs, chosen again before each one, since on release 1.3 such
+       paths lost up to 21.8 ps between the global route and the routed
+       wires and the others at most 13.9 ps (flow/grt_branch.tcl, record
+       "Release 1.4").
    * - Routed ECO
      - Threshold-voltage swaps only, between the LVT and SLVT versions of a
        cell, which have the same size and pin shapes in the kit: the routed

@@ -50,3 +50,33 @@ functional constraints at FF alone, that chose 709 registers and put 987
 endpoints under the 15 ps margin. With the release 1.3 figures, the paths
 between branches would end at 27 - 21.8 = +5.2 ps at the least and the
 others at 15 - 13.9 = +1.1 ps.
+
+Trial B1 at the global route
+----------------------------
+
+The first form of the change chose the registers once, before the first
+hold repair. Trial B1 ran it from release 1.3's tree database (the flow up
+to the tree step is unchanged, and its placement, tree and global route
+repeat exactly at any thread count), the global route and its repairs at
+4 threads (``build/flow/trialB1``, 31 min 6 s):
+
+- 1,180 registers chosen, among them 102 paths from the input gate to the
+  check gate, 159 from the skid gate to the out gate and 36 or so from the
+  cbus station to each queue slot;
+- the first hold repair found 2,075 endpoints under the margin (release
+  1.3: 760) and inserted 124 hold buffers, then 8 and 7 in the later
+  rounds (release 1.3: 665, 4 and 4);
+- at the end setup +45.38 ps (release 1.3 +47.84), hold +15.00 ps, no
+  placement violation, scan trees 205.8 ps at worst, and the constraints
+  the stage wrote have the same four uncertainty lines as release 1.3's.
+
+On trial B1's global route, each endpoint's slack plus what the same
+endpoint lost between release 1.3's global route and its routed wires gave
++1.19 ps at the least, on ``u_feedthrough.skid_data[3]``'s scan input from
+``u_completion.u_store.entry_word[34]``: a path from the return gate to the
+skid gate, which read +31.2 ps on release 1.3's global route and +16.4 ps
+at the end of trial B1, so it was not chosen before the first repair and
+had fallen under the window by the end. The same session with the choice
+made again on trial B1's final global route found 26 more registers. So the
+release chooses again before every hold repair of the stage (five in all),
+and a register once chosen keeps its margin to the end of the stage.
