@@ -64,8 +64,8 @@ repeat exactly at any thread count), the global route and its repairs at
   check gate, 159 from the skid gate to the out gate and 36 or so from the
   cbus station to each queue slot;
 - the first hold repair found 2,075 endpoints under the margin (release
-  1.3: 760) and inserted 124 hold buffers, then 8 and 7 in the later
-  rounds (release 1.3: 665, 4 and 4);
+  1.3: 760) and inserted 124 hold buffers, then 8, 7 and none in the later
+  rounds (release 1.3: 665, 4, 4 and none);
 - at the end setup +45.38 ps (release 1.3 +47.84), hold +15.00 ps, no
   placement violation, scan trees 205.8 ps at worst, and the constraints
   the stage wrote have the same four uncertainty lines as release 1.3's.
@@ -78,5 +78,5 @@ skid gate, which read +31.2 ps on release 1.3's global route and +16.4 ps
 at the end of trial B1, so it was not chosen before the first repair and
 had fallen under the window by the end. The same session with the choice
 made again on trial B1's final global route found 26 more registers. So the
-release chooses again before every hold repair of the stage (five in all),
+release chooses again before every hold repair of the stage (four in all),
 and a register once chosen keeps its margin to the end of the stage.
