@@ -80,3 +80,22 @@ had fallen under the window by the end. The same session with the choice
 made again on trial B1's final global route found 26 more registers. So the
 release chooses again before every hold repair of the stage (four in all),
 and a register once chosen keeps its margin to the end of the stage.
+
+The release's global route
+--------------------------
+
+The release's stage log (``5_1_grt.log``) chose 1,180 registers before the
+first hold repair, 25 more before the second and 2 before the third, none
+before the fourth: 1,207 in all. The hold repairs found 2,075, 55, 11 and
+no endpoints under the margin and inserted 124, 51 and 8 hold buffers
+(release 1.3: 665, 4 and 4). At the end, with the margin still on, hold
+read +15.00 ps; with it taken off, setup +45.38 ps, hold +15.00 ps, TNS 0.
+
+The same estimate as for trial B1, on the release's global route: each
+endpoint's slack (FF, functional constraints) plus what that endpoint lost
+from release 1.3's global route to its routed wires gave no endpoint under
++3 ps, and +8.37 ps at the least, on a scan input between two mask groups
+(``u_completion.u_masks.groups[53].entries[14].entry[1]``, +29.27 ps on the
+global route, outside the 27 ps window). This is an estimate from one
+routed run's losses: the detailed route is not bit-exact and its losses
+differ from run to run.
