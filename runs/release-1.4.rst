@@ -99,3 +99,130 @@ from release 1.3's global route to its routed wires gave no endpoint under
 global route, outside the 27 ps window). This is an estimate from one
 routed run's losses: the detailed route is not bit-exact and its losses
 differ from run to run.
+
+The run
+-------
+
+Release 1.4 is commit b1a0429. ``make signoff THREADS=14 SIGNOFF_CORES=12``
+ran once on a fresh clone of it, with an empty build/ (a link to an empty
+folder under /var/cache), the lock beside the clone and an empty
+``signoff/pending``, from synthesis of the RTL to the GDS, the views, the
+whole ``signoff run`` and the project's own scripts. Nothing else ran
+beside it. It began at 21:20:40 and ended at 00:41:57: 3 h 21 min 17 s of
+wall clock, exit status 0. Stage times from the flow's logs (14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures at the end of the stage
+   * - Synthesis (1_2_yosys) and floorplan
+     - 1 min 39 s and 16 s
+     - 112,052 cells at synthesis (sign-off's count)
+   * - Placement
+     - 7 min 5 s global, 42 s resize, 2 min 0 s detailed
+     -
+   * - Tree (flow/cts_post.tcl)
+     - 17 min 32 s
+     - setup +5.65 ps, hold -17.19 ps after 1,410 hold buffers and
+       legalisation (as release 1.3)
+   * - Global route and its repair
+     - 22 min 49 s (release 1.3: 17 min 10 s)
+     - no overflow, 1,136,276 um before the repairs; 1,207 registers with
+       the branch margin, 183 hold buffers; setup +45.38 ps, hold +15.00 ps,
+       TNS 0
+   * - Detailed routing
+     - 1 h 33 min 5 s, 41.0 GB
+     - 37,281 / 3,273 / 2,078 / 39 / 5 / 5 / 0 violations by round
+   * - ECO (threshold-voltage swaps on the extracted wires)
+     - under two minutes
+     - setup +21.59 ps, TNS 0; hold -3.80 ps on 14 endpoints in the flow's
+       own view, which leaves the scan enable free (release 1.3: -12.55 ps
+       on 47; sign-off, with it held, reads +7.9 ps); no swap found; the
+       wire check passed on 120,398 signal wires
+   * - Finish report
+     - 4 min 38 s
+     -
+   * - ``signoff run -j 12 --record``
+     - clocks, its longest group, 1,364 s
+     - SIGNOFF PASS, 29 passed
+   * - Own scripts
+     - about 9 min
+     - all pass
+
+Lines of the run's output::
+
+    PASS  slack        42 of 42 items passed, 399 s
+    PASS  clocks       16 of 16 items passed, 1364 s
+    SIGNOFF PASS mikkeli_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Our own scripts in the same command, on the final database and netlist:
+the four-state run passed, the scan shift passed through all 17 chains
+(1,001 to 1,017 flops on ``clk``, 68 on ``mgmt_clk``, as in release 1.3),
+the clock report read port registers from -32.1 to +43.1 ps at SS and
+-24.9 to +37.4 ps at FF (1,158 registers), the SLVT share was 7.8% of
+logic cells (9,480 of 122,065), the floorplan check passed, both latency
+runs passed (6 and 7 cycles, on the RTL and the routed netlist), and the
+bus plan slack passed on every segment: the command bus's east half, which
+had failed release 1.3 at -1.1 ps, read +16.2 ps of hold at BC.
+
+Sign-off's figures, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3
+     - Release 1.4
+   * - Setup WNS, func, SS / TT / FF
+     - +23.0 / +207.0 / +279.7 ps
+     - +21.6 / +204.3 / +278.9 ps
+   * - Hold WNS, SS / TT / FF
+     - +11.6 / +4.8 / -1.6 ps (seven endpoints)
+     - +21.9 / +16.4 / +7.9 ps
+   * - Port-register skew at SS / TT / FF
+     - 43.6 / 41.0 / 38.2 ps (none over)
+     - 43.1 / 40.4 / 37.4 ps (none over)
+   * - Register skew, clock slew
+     - 120.0 ps, 44.0 ps at TT
+     - 119.5 ps, 44.5 ps at TT
+   * - Data pins over the slew limit
+     - 0 (worst 273.3 ps at SS, 284.3 ps at FF)
+     - 0 (worst 291.0 ps at SS, 257.5 ps at FF)
+   * - Pins over the capacitance limit
+     - 0 (worst 20.23 fF at FF)
+     - 0 (worst 20.03 fF at FF)
+   * - Detailed routing violations, LVS, DRC
+     - 0, clean, clean
+     - 0, clean, clean
+   * - Static IR drop, power
+     - 1.12%, 40.1 mW
+     - 1.13%, 40.1 mW
+   * - Cell area, placed cells, wire
+     - 16,026.9 um2, 121,340, 926,077 um
+     - 16,158.5 um2, 122,620, 928,217 um
+   * - SLVT share of logic cells
+     - 7.9% (9,482 of 120,785)
+     - 7.8% (9,480 of 122,065)
+
+The worst setup path at SS runs from ``u_dispatch.u_queue.head_onehot[8]``
+to ``u_dispatch.u_queue.head_word[142]`` (+21.6 ps). The worst hold path at
+FF, in both modes, is the one that the estimate from release 1.3's losses
+put last (+8.37 ps estimated), from sign-off's report (times in ns)::
+
+    Startpoint: u_completion.u_masks.groups[57].entries[8].entry[3]$_SDFFE_PP0P_
+    Endpoint: u_completion.u_masks.groups[53].entries[14].entry[1]$_SDFFE_PP0P_
+      0.2368 ^ u_completion.u_masks.groups[57].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+      0.2702 ^ u_completion.u_masks.groups[57].entries[8].entry[3]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.3091 v u_completion.u_masks.groups[57].entries[8].entry[3]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+      0.3121 v u_completion.u_masks.groups[53].entries[14].entry[1]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)
+      0.2521 ^ u_completion.u_masks.groups[53].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+      0.2917 ^ u_completion.u_masks.groups[53].entries[14].entry[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.0080    0.2997   clock uncertainty
+      0.0046    0.3043   library hold time
+      0.0079   slack (MET)
+
+It is a scan shift path between two mask groups, a branch path that read
++29.27 ps on the global route, just outside the 27 ps window, and so kept
+the ordinary 15 ps margin.

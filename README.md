@@ -24,46 +24,37 @@ items).
 
 ## Status
 
-Not signed off. Release 1.3 is commit 3d8fb77: `make signoff THREADS=14
+Signed off. Release 1.4 is commit b1a0429: `make signoff THREADS=14
 SIGNOFF_CORES=12` ran on it once, from a fresh clone with an empty
-`build/`, from synthesis to GDS, views, the whole `signoff run` and our own
-scripts (record "Release 1.3: make signoff from a clean checkout"); `make
-handoff` then ran in the same clone. Its verdict is SIGNOFF FAIL with 27
-checks passed: every item of sign-off passed but one hold miss, which is
-under its pending row, and the two pending rows of the classes that this
-release closed (port skew and clock slew), which sign-off then asks to
-remove. They are removed in the commit after the release; with that file,
-`signoff run --only slack,clocks` on the release database reads SIGNOFF
-PARTIAL: clocks pass whole, and slack is open on the hold row alone.
+`build/` and no row in `signoff/pending`, from synthesis to GDS, views, the
+whole `signoff run` and our own scripts (record "Release 1.4: make signoff
+from a clean checkout"); `make handoff` then ran in the same clone. Its
+verdict is SIGNOFF PASS with 29 checks passed (not applicable: frozen,
+antenna, rebuilt, levels, record), and every one of our own scripts passed.
 
-Closed in that run, against release 1.2:
+Closed in that run, against release 1.3: hold at FF, +7.9 ps in both modes
+(release 1.3: -1.6 ps on seven endpoints), +16.4 ps at TT and +21.9 ps at
+SS. Release 1.3's misses were traced to its clock branches: from the global
+route to the routed wires the clock pins came out earlier by amounts that
+differ from one branch of the tree to another, so hold paths between two
+clock gates lost up to 21.8 ps and the rest at most 13.9 ps. The hold
+repairs on the global route now give registers that a hold path from
+another clock branch reaches 12 ps more hold margin, chosen again before
+each repair (flow/grt_branch.tcl).
 
-- port-register skew 43.6 ps at SS, 41.0 ps at TT, 38.2 ps at FF against
-  58.8 (release 1.2: 77.7, 66.8 and 62.1 ps; 261 registers over at SS);
-- clock slew 44.0 ps at TT against 60 (release 1.2: 73.4 ps on 79 pins);
-- register clock skew 120.0 ps at SS (release 1.2: 144.0 ps).
+Still closed: setup at every corner (+21.6 ps at SS), port-register skew
+43.1 ps at SS against 58.8, clock slew 44.5 ps at TT against 60, slew and
+capacitance on every data pin, detailed routing (no violation), LVS, DRC,
+IR drop (1.13%), every scan chain's shift, the four-state run, both
+latency bounds and the bus plan's slack on every segment.
 
-Both were traced on release 1.2's database: the tree step's port-register
-move had piled up to 50 registers onto single feedthrough leaves, and the
-feedthrough's out gate hung on a 120 um clock wire with no tree net within
-reach to centre it. The tree step now bounds the register moves per leaf,
-moves a port gate as a whole with up to three buffers ahead of it, and
-moves the gates again on a global route of the finished tree.
+Spare cells were merged with release 1.3's flow and judged at the global
+route in two trials; they are not in the release (record "Release 1.3",
+section Spare cells).
 
-Still closed: setup at every corner (+23.0 ps at SS), slew and capacitance
-on every data pin, detailed routing (no violation), LVS, DRC, IR drop
-(1.12%), every scan chain's shift, the four-state run and both latency
-bounds. Open, a row of `signoff/pending` with its figure, best figure and
-cause:
-
-- hold -1.6 ps at FF on seven endpoints (release 1.2: -1.2 ps on two;
-  release 1.1: +1.4 ps, passed): paths between registers behind two
-  different clock gates whose launch clock comes earlier routed than on
-  the global route that repaired them to +15 ps.
-
-Spare cells were merged with this flow and judged at the global route in
-two trials; they are not in the release (record "Release 1.3", section
-Spare cells).
+Release 1.3 (commit 3d8fb77, record "Release 1.3: make signoff from a
+clean checkout") read SIGNOFF FAIL with 27 passed: hold -1.6 ps at FF and
+two stale pending rows.
 
 Release 1.2 (commit 95d49df, record "Release 1.2: make signoff from a
 clean checkout") read SIGNOFF FAIL with 27 passed: port skew 77.7 ps, clock
@@ -92,8 +83,8 @@ passes are of fc0d724.
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.3 run (commit 3d8fb77,
-`make signoff` on a clean checkout, record "Release 1.3"): the flow's
+Every figure in the table comes from the release 1.4 run (commit b1a0429,
+`make signoff` on a clean checkout, record "Release 1.4"): the flow's
 stage logs for placement, tree and global routing, the `signoff run` of
 that command for the routed rows, bench, coverage and mutants, and our own
 scripts that it ran. Figures of the earlier passes are in their records.
@@ -107,19 +98,19 @@ scripts that it ran. Figures of the earlier passes are in their records.
 | Feedthrough latency | exactly 1 cycle | 1 | `signoff run` bench, every run that moves words |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 90% | `signoff run` mutants |
 | Coverage (lines / branches) | 90% / 90% | 100% / 100% | `signoff run` coverage |
-| Cells | 102,000 planned (the requirements estimate about 51,000) | 112,052 at synthesis (ABC's area script), 121,340 placed after the tree and repairs; about twice the estimate, as the specification's section Outline explains | `signoff run` |
+| Cells | 102,000 planned (the requirements estimate about 51,000) | 112,052 at synthesis (ABC's area script), 122,620 placed after the tree and repairs; about twice the estimate, as the specification's section Outline explains | `signoff run` |
 | Core utilisation at floorplan | 52% | 52.0% (synthesised cells and macros), 56.2% placed with taps | `scripts/check_floorplan.tcl` |
 | Outline | 8:1 | 540 x 67.5 um die (36,450 um2) | `scripts/check_floorplan.tcl`, `signoff run` goals |
 | Setup WNS at SS after placement | -59 ps or better | +40.4 ps (placement estimate) | `make place` |
 | Setup WNS at SS after the clock tree | no violation | +5.7 ps, TNS 0 (placement estimate) | `make cts` |
-| Hold WNS after the clock tree | no violation | -17.2 ps after 1,410 hold buffers and legalisation (missed; the global route's repair takes it to +15.0 ps) | `make cts` |
-| Register clock skew | port registers within 5% of the period (58.8 ps) of the mean | sign-off port skew 43.6 ps at SS, 41.0 ps at TT, 38.2 ps at FF, no port register over; registers 120.0 ps at SS; clock slew 44.0 ps at TT against 60 | `signoff run`, `make clock-report` |
-| Global routing overflow | none | 0 (1,136,276 um) | `make grt` |
-| Detailed routing | no violation | 0 after 7 rounds (37,349 / 3,287 / 2,207 / 24 / 7 / 7 / 0), 1 h 39 min 31 s on 14 threads with a trial at 4 threads beside it, 40.2 GB | `make route` |
-| Timing at SS and FF, routed, both modes | no violation | setup +23.0 ps at SS, +207.0 ps at TT, +279.7 ps at FF; hold +11.6 ps at SS, +4.8 ps at TT, -1.6 ps at FF on seven endpoints (open) | `signoff run` |
-| Static IR drop | at most 3% | 1.12% (7.8 mV on VDD; VSS 0.99%), 40.1 mW | `signoff run` |
-| SLVT share | at most 35% of cells | 7.8% of logic cells (9,495 of 122,051) | `make slvt-share` |
-| DRC, LVS, antennas | clean | deck DRC no marker, LVS clean (metal traced to the cells' pins; the kit has no LVS deck), antennas 0 in the flow (the kit has no rules for sign-off); no pin over its capacitance limit (worst 20.23 fF at FF against 23.04) or its slew limit (worst 284.3 ps at FF and 273.3 ps at SS, against 320) | `signoff run` |
+| Hold WNS after the clock tree | no violation | -17.2 ps after 1,410 hold buffers and legalisation (missed; the global route's repair takes it to +15.0 ps, with 12 ps more on 1,207 registers reached from another clock branch) | `make cts` |
+| Register clock skew | port registers within 5% of the period (58.8 ps) of the mean | sign-off port skew 43.1 ps at SS, 40.4 ps at TT, 37.4 ps at FF, no port register over; registers 119.5 ps at SS; clock slew 44.5 ps at TT against 60 | `signoff run`, `make clock-report` |
+| Global routing overflow | none | 0 (1,136,276 um, before the repairs) | `make grt` |
+| Detailed routing | no violation | 0 after 7 rounds (37,281 / 3,273 / 2,078 / 39 / 5 / 5 / 0), 1 h 33 min 5 s on 14 threads with nothing beside it, 41.0 GB | `make route` |
+| Timing at SS and FF, routed, both modes | no violation | setup +21.6 ps at SS, +204.3 ps at TT, +278.9 ps at FF; hold +21.9 ps at SS, +16.4 ps at TT, +7.9 ps at FF | `signoff run` |
+| Static IR drop | at most 3% | 1.13% (7.9 mV on VDD; VSS 0.99%), 40.1 mW | `signoff run` |
+| SLVT share | at most 35% of cells | 7.8% of logic cells (9,480 of 122,065) | `make slvt-share` |
+| DRC, LVS, antennas | clean | deck DRC no marker, LVS clean (metal traced to the cells' pins; the kit has no LVS deck), antennas 0 in the flow (the kit has no rules for sign-off); no pin over its capacitance limit (worst 20.03 fF at FF against 23.04) or its slew limit (worst 291.0 ps at SS and 257.5 ps at FF, against 320) | `signoff run` |
 
 Known weaknesses: four surviving mutants in all logic and two in control
 logic change nothing that the interface specification bounds at the ports
@@ -134,8 +125,11 @@ taken back; the gate balance takes no bound on the gates it moves onto one
 tree net (with the spare cells' placement it put 29 pins on one net, and
 14 clock pins went over the slew limit); our clock report counts 1,158
 port registers where sign-off counts 1,172; the routed-database ECO's only
-hold move takes SLVT cells on a failing path back to LVT, and the seven
-paths at FF hold none it could take; the spare cells wait on branches
+hold move takes SLVT cells on a failing path back to LVT, so hold rests on
+the global route's margins, and the 12 ps branch margin comes from the
+losses of one routed run (release 1.3); the routed FF hold of +7.9 ps is on
+a path between two mask groups that read +29.3 ps on the global route,
+outside the branch margin's 27 ps window; the spare cells wait on branches
 `spare-cells` and `spare-trial`, at the cost of 4,231 hold buffers at the
 tree step; sizing, buffering and clock-pin moves inside the detailed
 route's own session, on its extracted wires, have not been tried; the
