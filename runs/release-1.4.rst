@@ -136,7 +136,8 @@ wall clock, exit status 0. Stage times from the flow's logs (14 threads):
      - 1 h 33 min 5 s, 41.0 GB
      - 37,281 / 3,273 / 2,078 / 39 / 5 / 5 / 0 violations by round
    * - ECO (threshold-voltage swaps on the extracted wires)
-     - under two minutes
+     - 6 min 1 s with its extraction, application, wire check and the
+       extraction after it
      - setup +21.59 ps, TNS 0; hold -3.80 ps on 14 endpoints in the flow's
        own view, which leaves the scan enable free (release 1.3: -12.55 ps
        on 47; sign-off, with it held, reads +7.9 ps); no swap found; the
