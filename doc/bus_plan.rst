@@ -23,8 +23,8 @@ events in front of each bank.
 
 The positions in the first table come from the routed database of the run
 record "Fourth pass" (RTL of commit fc0d724, flow of a21d96e). The layers
-and slack come from the release 1.3 run (record "Release 1.3: make signoff
-from a clean checkout", commit 3d8fb77): ``make bus-layers`` and ``make
+and slack come from the release 1.4 run (record "Release 1.4: make signoff
+from a clean checkout", commit b1a0429): ``make bus-layers`` and ``make
 bus-plan-slack`` as that run ran them. Its placement differs from the
 fourth pass's, so the positions are those of the earlier pass.
 
@@ -137,15 +137,17 @@ the histogram banks (median x = 151 um), so the command word makes much of
 its way east inside the queue and the selector. In the record "Third pass"
 the worst setup path of the sign-off lay inside the queue's head. In the
 fourth pass it is the selection loop (record "Fourth pass", section
-Routed-database ECO). In the release 1.3 run every segment of the
-command, return and management buses meets setup by 242.0 ps or more (the
+Routed-database ECO). In the release 1.4 run every segment of the
+command, return and management buses meets setup by 220.6 ps or more (the
 management request's east half the least), and sign-off's worst setup
-path (+23.0 ps) lies inside the completion unit, from ``stage3_drive[1]``
-to a mask entry. The command bus's east half misses hold by 1.1 ps at FF,
-from the station's ``data_q[90]`` to the command queue's slot 3, and so
-``make bus-plan-slack`` failed in that run, as sign-off's hold did (its
-worst hold path, -1.6 ps, lies inside the ingress unit, outside the
-buses).
+path (+21.6 ps) lies inside the command queue's head, from
+``head_onehot[8]`` to ``head_word[142]``. Every segment meets hold; the
+command bus's east half, which missed hold by 1.1 ps at FF in the release
+1.3 run (from the station's ``data_q[90]`` to the command queue's slot 3),
+reads +16.2 ps, since the hold repairs on the global route now give such
+paths between clock branches 12 ps more margin (record "Release 1.4").
+The drive credit return has the least hold slack of any segment, +13.1
+ps, and the feedthrough's north half the next, +13.9 ps.
 
 Synthesis keeps 22 of the 46 management request bits, because the east
 units use only the low 8 bits of write data. It also merges each bank
@@ -166,7 +168,7 @@ Segments that end or start at an SRAM macro rest on the macro's
 typical-only Liberty, and their slack figures are estimates (marked e).
 
 .. Table written by scripts/bus_plan_rst.py from the outputs of make bus-layers and make
-   bus-plan-slack in the release 1.3 run.
+   bus-plan-slack in the release 1.4 run.
 
 .. list-table::
    :header-rows: 1
@@ -182,35 +184,35 @@ typical-only Liberty, and their slack figures are estimates (marked e).
      - Setup ps
      - Hold ps
    * - Command bus, west half
-     - 370
-     - 671
-     - 1,118
-     - 203
-     - 693
+     - 340
+     - 661
+     - 1,119
+     - 204
+     - 623
      - 1
-     - 3,055
-     - 888.5
-     - 12.9
+     - 2,948
+     - 887.9
+     - 22.7
    * - Command bus, east half
-     - 1,892
-     - 2,715
-     - 6,202
-     - 3,776
-     - 15,878
-     - 1,000
-     - 31,463
-     - 416.5
-     - -1.1
+     - 1,889
+     - 2,717
+     - 6,492
+     - 3,818
+     - 15,560
+     - 1,020
+     - 31,495
+     - 346.6
+     - 16.2
    * - Command credit, east half
-     - 0
+     - 1
      - 1
      - 5
      - 1
      - 38
      - 0
      - 46
-     - 960.4
-     - 21.5
+     - 960.5
+     - 23.0
    * - Command credit, west half
      - 14
      - 16
@@ -219,178 +221,178 @@ typical-only Liberty, and their slack figures are estimates (marked e).
      - 0
      - 0
      - 39
-     - 827.3
-     - 58.4
+     - 826.9
+     - 58.0
    * - Return bus, east half
-     - 303
-     - 506
-     - 858
-     - 547
-     - 2,057
-     - 15
-     - 4,284
-     - 731.9
-     - 12.1
+     - 280
+     - 454
+     - 786
+     - 525
+     - 2,194
+     - 21
+     - 4,260
+     - 664.2
+     - 23.4
    * - Return bus, west half
-     - 411
-     - 921
-     - 430
-     - 231
-     - 193
+     - 392
+     - 883
+     - 431
+     - 214
+     - 184
      - 0
-     - 2,186
-     - 821.3
-     - 24.7
+     - 2,104
+     - 821.6
+     - 25.3
    * - Return credit, west half
      - 0
      - 1
      - 14
-     - 26
+     - 25
      - 104
      - 1
      - 146
-     - 888.7
-     - 54.1
+     - 899.5
+     - 48.5
    * - Return credit, east half
-     - 13
-     - 26
-     - 25
-     - 46
-     - 138
-     - 3
-     - 250
-     - 532.5
-     - 50.6
+     - 9
+     - 24
+     - 24
+     - 20
+     - 143
+     - 33
+     - 252
+     - 522.3
+     - 49.0
    * - Management request, west half
-     - 139
-     - 433
-     - 797
-     - 125
-     - 297
-     - 0
-     - 1,791
-     - 837.4
-     - 30.6
+     - 143
+     - 430
+     - 776
+     - 127
+     - 298
+     - 1
+     - 1,776
+     - 841.0
+     - 31.7
    * - Management request, east half
-     - 677
-     - 679
-     - 2,090
-     - 1,274
-     - 3,591
-     - 207
-     - 8,517
-     - 242.0
-     - 27.0
+     - 675
+     - 680
+     - 2,079
+     - 1,261
+     - 3,599
+     - 206
+     - 8,501
+     - 220.6
+     - 27.6
    * - Management response, east half
-     - 1,152
-     - 1,490
-     - 1,364
-     - 1,754
-     - 7,886
-     - 299
-     - 13,943
-     - 597.7
-     - 19.5
+     - 1,149
+     - 1,501
+     - 1,294
+     - 1,676
+     - 7,938
+     - 274
+     - 13,832
+     - 597.4
+     - 31.5
    * - Management response, west half
-     - 123
-     - 469
-     - 881
-     - 201
-     - 858
-     - 0
-     - 2,531
-     - 585.8
-     - 52.6
+     - 124
+     - 460
+     - 854
+     - 202
+     - 856
+     - 1
+     - 2,498
+     - 586.6
+     - 51.8
    * - Feedthrough, north half
-     - 331
-     - 2,192
-     - 593
-     - 9,516
-     - 305
-     - 1,904
-     - 14,840
-     - 164.2
-     - 7.3
+     - 335
+     - 2,274
+     - 587
+     - 9,342
+     - 310
+     - 2,005
+     - 14,853
+     - 161.2
+     - 13.9
    * - Feedthrough, south half
-     - 517
-     - 1,541
-     - 857
-     - 2,124
-     - 653
-     - 616
-     - 6,308
-     - 341.7
-     - 28.4
+     - 486
+     - 1,484
+     - 831
+     - 2,066
+     - 638
+     - 610
+     - 6,114
+     - 356.2
+     - 27.0
    * - In-flight write, east to pairs
-     - 408
-     - 1,411
-     - 1,898
-     - 2,439
-     - 4,467
-     - 688
-     - 11,312
-     - 444.7
-     - 23.9
+     - 399
+     - 1,355
+     - 1,931
+     - 2,701
+     - 4,417
+     - 754
+     - 11,556
+     - 446.2
+     - 34.5
    * - In-flight write, pairs to banks
-     - 1,024
-     - 1,770
-     - 4,447
-     - 920
-     - 2,363
-     - 101
-     - 10,625
-     - 536.1 e
-     - 16.2 e
+     - 1,047
+     - 1,930
+     - 4,481
+     - 965
+     - 2,371
+     - 119
+     - 10,914
+     - 552.5 e
+     - 16.9 e
    * - In-flight read, east to banks
-     - 101
-     - 388
-     - 751
-     - 612
-     - 668
-     - 25
-     - 2,545
-     - 522.4 e
-     - 18.5 e
+     - 100
+     - 378
+     - 755
+     - 637
+     - 664
+     - 21
+     - 2,554
+     - 523.2 e
+     - 18.8 e
    * - In-flight return, banks to east
-     - 1,573
-     - 777
-     - 3,882
-     - 2,095
-     - 6,525
-     - 338
-     - 15,190
-     - 453.5 e
-     - 236.0 e
+     - 1,529
+     - 768
+     - 3,895
+     - 2,049
+     - 6,553
+     - 353
+     - 15,146
+     - 460.5 e
+     - 239.2 e
    * - Histogram events, east to banks
-     - 299
-     - 559
-     - 428
-     - 220
-     - 672
-     - 22
+     - 297
+     - 546
+     - 432
+     - 236
+     - 675
+     - 15
      - 2,200
-     - 596.3
-     - 16.0
+     - 595.2
+     - 15.9
    * - Histogram read data, to station
-     - 961
-     - 989
-     - 804
-     - 577
-     - 4,196
-     - 7
-     - 7,535
-     - 671.3
-     - 19.5
+     - 964
+     - 1,002
+     - 788
+     - 556
+     - 4,169
+     - 5
+     - 7,484
+     - 651.3
+     - 31.5
    * - Dispatch, buffer to pins
-     - 1,402
-     - 737
-     - 2,753
-     - 269
-     - 1,375
-     - 62
-     - 6,598
-     - 264.9
-     - 56.1
+     - 1,421
+     - 712
+     - 2,668
+     - 317
+     - 1,400
+     - 64
+     - 6,581
+     - 278.9
+     - 54.3
    * - Dispatch ready, pin to buffer
      - 11
      - 44
@@ -399,48 +401,48 @@ typical-only Liberty, and their slack figures are estimates (marked e).
      - 114
      - 0
      - 208
-     - 172.7
-     - 31.6
+     - 177.5
+     - 30.1
    * - Drive completion, pins to input
-     - 751
+     - 750
      - 124
-     - 1,307
-     - 150
-     - 1,595
+     - 1,302
+     - 149
+     - 1,600
      - 71
      - 3,997
-     - 179.1
-     - 22.9
+     - 169.7
+     - 22.3
    * - Drive completion ready
-     - 4
-     - 7
-     - 21
+     - 3
+     - 5
      - 11
-     - 99
+     - 13
+     - 109
      - 0
-     - 142
-     - 302.1
-     - 106.8
+     - 141
+     - 306.2
+     - 103.3
    * - Drive credit, pins to drives
      - 121
-     - 75
+     - 76
      - 182
      - 44
      - 30
      - 8
-     - 459
-     - 244.9
-     - 13.4
+     - 460
+     - 245.9
+     - 13.1
    * - Congestion, pins to drives
-     - 495
-     - 1,112
+     - 494
+     - 1,113
      - 780
      - 691
      - 216
      - 25
      - 3,320
-     - 281.7
-     - 16.8
+     - 283.0
+     - 18.0
 
 The long runs follow the layer plan. The east halves of the command bus,
 the return bus and the management response, which cross over the macros,
