@@ -13,10 +13,9 @@ from the routed database and views of the third full pass (route of commit
 64d4f79, ECO of commit 53d1457); the floorplan, the pin placement and the
 grid scripts that set them have the same outcome since (the release run's
 floorplan check passes on the same outline, macros and pins). Timing,
-clock, IR-drop and sign-off figures come from the release 1.3 run (commit
-3d8fb77, ``make signoff`` on a clean checkout, run record "Release 1.3:
-make signoff from a clean checkout"). The block is not signed off: one
-miss stays open (see the open items).
+clock, IR-drop and sign-off figures come from the release 1.4 run (commit
+b1a0429, ``make signoff`` on a clean checkout, run record "Release 1.4:
+make signoff from a clean checkout"), which ended SIGNOFF PASS.
 
 
 Pins
@@ -184,8 +183,8 @@ Clocks and resets
    * - ``clk``
      - 850 MHz (1,176 ps), 100 MHz in scan shift
      - Enters at mid-length and feeds a tree about 270 um each way. At SS the
-       registers see it 404.7 to 524.7 ps after the pin, mean 464.9 ps
-       (skew 120.0 ps over 16,131 registers, 98.4 ps at FF; release 1.3)
+       registers see it 406.2 to 525.7 ps after the pin, mean 465.4 ps
+       (skew 119.5 ps over 16,131 registers, 99.4 ps at FF; release 1.4)
    * - ``mgmt_clk``
      - 100 MHz, asynchronous to ``clk``
      - Clocks only the management side of the control port and scan chain 16
@@ -289,11 +288,11 @@ the hold and advance of its own output register.
 
 The budgets hold at the registers only if the port registers are clocked
 near the mean. They must stay within 5% of the period, 58.8 ps, of the
-registers' mean arrival. In the release 1.3 run sign-off finds the worst
-at 43.6 ps at SS (``u_completion.stage0_tag[8]``, late), 41.0 ps at TT and
-38.2 ps at FF, with no port register outside the window. On our own clock
-report the port registers lie from -32.7 to +43.6 ps at SS and from -25.4
-to +38.2 ps at FF. A chip-level timing run should still take these
+registers' mean arrival. In the release 1.4 run sign-off finds the worst
+at 43.1 ps at SS (``u_completion.stage0_tag[8]``, late), 40.4 ps at TT and
+37.4 ps at FF, with no port register outside the window. On our own clock
+report the port registers lie from -32.1 to +43.1 ps at SS and from -24.9
+to +37.4 ps at FF. A chip-level timing run should still take these
 registers' clock from the block's views, not from the mean.
 
 
@@ -344,8 +343,8 @@ solved again.
 
 The IR-drop limit is 3% of 0.7 V on each rail (21 mV), and the block takes
 all of it, measured from its own supply pins. The drop in the chip's bumps
-and package adds to it. In the release 1.3 run the static drop was 1.12%
-(7.8 mV, on VDD; 0.99% on VSS) at 40.1 mW for the block.
+and package adds to it. In the release 1.4 run the static drop was 1.13%
+(7.9 mV, on VDD; 0.99% on VSS) at 40.1 mW for the block.
 
 
 Abstract
@@ -375,7 +374,7 @@ shifted data, and a chain of odd length shows its input inverted at
 ``scan_out``. Each chain runs out and back along a band of the strip, so
 both of its ends lie within about 41 um of its ports on the west edge.
 
-.. list-table:: Chains in the release 1.3 netlist (the same as in release 1.2)
+.. list-table:: Chains in the release 1.4 netlist (the same as in releases 1.2 and 1.3)
    :header-rows: 1
 
    * - Chain
@@ -548,32 +547,18 @@ paths through them in both Liberty views, are therefore estimates.
 Open items
 ----------
 
-The release 1.3 run ended its sign-off with SIGNOFF FAIL and 27 checks
-passed. Setup at every corner (+23.0 ps at SS), every pin's slew and
-capacitance, the port-register window and clock slew at every corner,
-routing, LVS, DRC, IR drop and the scan ports pass. The one miss is a row
-of the pending list (``signoff/pending``) with its figure and cause; the
-FAIL verdict itself came from the two rows of release 1.2's misses that
-this run closed, which are removed after it.
+The release 1.4 run ended its sign-off with SIGNOFF PASS and 29 checks
+passed, with no row in the pending list (``signoff/pending``): setup at
+every corner (+21.6 ps at SS), hold at every corner (+7.9 ps at FF), every
+pin's slew and capacitance, the port-register window and clock slew at
+every corner, routing, LVS, DRC, IR drop and the scan ports pass. Release
+1.3's hold miss at FF (-1.6 ps on seven endpoints between two clock gates)
+is closed by a larger hold margin on such paths in the repairs before
+routing (record "Release 1.4"). The smallest margins left at FF are hold
+paths between clock gates, and a chip-level run that times the block flat
+should leave the block its own hold margin there.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure (release 1.3)
-     - Cause as recorded
-   * - Hold, FF
-     - -1.6 ps on seven endpoints, worst ``u_ingress.input_data[17]`` to
-       ``u_ingress.check_data[17]``; the others from ``input_data`` to
-       ``check_data`` and from ``u_cbus_station.data_q`` to the command
-       queue's slots
-     - Each runs between registers behind two different clock gates. The
-       global route's repair left +15.0 ps or more; routed, the launch
-       clock came earlier than on the global route by more than the
-       capture clock, and the routed ECO has no move for a path of LVT
-       cells.
-
-The README adds that the block is not signed off, and the release record
-lists what was not run. Two assumptions of this note also wait for the
-chip, namely the bump grid and the SRAM layouts that the GDS leaves empty.
+The release record lists what was not run. Two assumptions of this note
+also wait for the chip, namely the bump grid and the SRAM layouts that the
+GDS leaves empty.
 

@@ -683,8 +683,8 @@ to 50 registers on one feedthrough leaf, whose clock slew failed. At the
 end of the tree step both moves are made once more on a global route of
 the finished tree, each gate's move timed on a new global route, since the
 feedthrough's gated subtrees read 40 to 55 ps later on a global route than
-on placement estimates (record "Release 1.3"). The release 1.3 run held
-every port register within 43.6 ps of the mean at SS.
+on placement estimates (record "Release 1.3"). The release 1.4 run held
+every port register within 43.1 ps of the mean at SS.
 
 Once the gates are balanced and the scan chains stitched, every leaf net of
 the tree whose loads span more than 30 um (half perimeter) is split at the
