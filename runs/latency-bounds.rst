@@ -328,3 +328,13 @@ targets, on the RTL and on its own routed netlist. Its ``LATENCY``,
 ``BENCH PASS`` and ``LATENCY PASS`` lines are the same, line for line, as
 those of the release 1.2 run (compared with ``diff`` on the two runs'
 logs).
+
+Release 1.4
+-----------
+
+The release 1.4 run (commit b1a0429, ``make signoff`` on a clean checkout,
+record "Release 1.4: make signoff from a clean checkout") ran the same two
+targets, on the RTL and on its own routed netlist. Its 32 ``LATENCY``,
+``BENCH PASS`` and ``LATENCY PASS`` lines are the same, line for line, as
+those of the release 1.3 run (compared with ``diff`` on the two runs'
+logs).
