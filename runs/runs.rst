@@ -292,6 +292,26 @@ placement parasitics. Area is standard cells and macros.
      - 0 after round 6; deck clean
      - 15,953.4 cells (sign-off)
 
+   * - release 1.4: make signoff on a clean checkout, 14 threads (record "Release 1.4")
+     - b1a0429
+     - GDS, views, whole sign-off run (SIGNOFF PASS, 29 checks passed, no pending row), hand-off views
+     - +21.6
+     - 0
+     - +21.9 at SS, +7.9 at FF
+     - 0
+     - 0 after round 7; deck clean
+     - 16,158.5 cells (sign-off)
+
+   * - trial B1: branch hold margin 12 ps chosen once, from release 1.3's tree database (record "Release 1.4")
+     - 223355d
+     - global route with repair
+     - +45.38 (global route)
+     - 0
+     - +15.00 (global route)
+     - 0
+     - not run
+     - 1,180 registers with the margin; 124 + 8 + 7 hold buffers; estimate from release 1.3's losses +1.19 ps at FF at the least
+
    * - release 1.3: make signoff on a clean checkout, 14 threads (record "Release 1.3")
      - 3d8fb77
      - GDS, views, whole sign-off run (27 checks passed; fails: hold -1.6 ps at FF, open, and the two stale pending rows of the closed port-skew and clock-slew classes), hand-off views
