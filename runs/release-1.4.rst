@@ -227,3 +227,50 @@ put last (+8.37 ps estimated), from sign-off's report (times in ns)::
 It is a scan shift path between two mask groups, a branch path that read
 +29.27 ps on the global route, just outside the 27 ps window, and so kept
 the ordinary 15 ps margin.
+
+``make handoff THREADS=4`` then wrote and passed all 13 views in the same
+clone in 5 min 26 s (00:44:25 to 00:49:51), with CI's check running
+beside it::
+
+    HANDOFF PASS: 13 views in build/handoff
+
+Layout picture of the final database (6_final.odb written as DEF by
+scripts/write_def.tcl and drawn by scripts/layout_picture.py without the
+supply nets): routed-release-1.4.png.
+
+.. image:: routed-release-1.4.png
+   :width: 100%
+
+Not done
+--------
+
+- The branch margin's 12 ps and its 27 ps window come from one routed
+  run's losses (release 1.3's). The detailed route is not bit-exact, and
+  no second routed run has measured the losses again; the worst FF hold
+  path of this run (+7.9 ps) is a branch path that lay just outside the
+  window.
+- Sizing, buffering and clock-pin moves inside the detailed route's own
+  session, before its last call to the router, were not tried, nor a
+  routed hold fix by delay cells with incremental routing. The
+  routed-database ECO is still the threshold-voltage swaps, and it found
+  nothing to swap in this run.
+- No signoff run has judged a flow-built database with spare cells, and
+  trial S's bound on the gate balance (record "Release 1.3") has not been
+  routed.
+- The gate moves on a global route do not take back a move that the next
+  route shows to be worse (trial S of record "Release 1.3").
+
+What is closed and what is left
+-------------------------------
+
+- Hold is closed at every corner in both modes: +7.9 ps at FF, +16.4 ps
+  at TT and +21.9 ps at SS (release 1.3: -1.6, +4.8 and +11.6 ps). The cost
+  was 5 min 39 s more at the global route, 183 hold buffers there where
+  release 1.3 had 673, 131.6 um2 more cell area (0.8%) and 1.4 ps of setup
+  at SS (+21.6 ps against +23.0).
+- Port skew (43.1 ps against 58.8 at SS) and clock slew (44.5 ps against
+  60 at TT) stay closed, with the same margins as release 1.3 within a
+  picosecond.
+- The bus plan's slack script passes on every segment.
+- No pending row is left; spare cells stay out (record "Release 1.3",
+  section Spare cells).
