@@ -64,8 +64,9 @@ repeat exactly at any thread count), the global route and its repairs at
   check gate, 159 from the skid gate to the out gate and 36 or so from the
   cbus station to each queue slot;
 - the first hold repair found 2,075 endpoints under the margin (release
-  1.3: 760) and inserted 124 hold buffers, then 8, 7 and none in the later
-  rounds (release 1.3: 665, 4, 4 and none);
+  1.3: 760), and the log's RSZ-0032 lines report 124 hold buffers, then 8,
+  7 and none in the later rounds (release 1.3: 665, 4, 4 and none; these
+  lines undercount, see the release's global route below);
 - at the end setup +45.38 ps (release 1.3 +47.84), hold +15.00 ps, no
   placement violation, scan trees 205.8 ps at worst, and the constraints
   the stage wrote have the same four uncertainty lines as release 1.3's.
@@ -87,8 +88,12 @@ The release's global route
 The release's stage log (``5_1_grt.log``) chose 1,180 registers before the
 first hold repair, 25 more before the second and 2 before the third, none
 before the fourth: 1,207 in all. The hold repairs found 2,075, 55, 11 and
-no endpoints under the margin and inserted 124, 51 and 8 hold buffers
-(release 1.3: 665, 4 and 4). At the end, with the margin still on, hold
+no endpoints under the margin, and its RSZ-0032 lines report 124, 51 and
+8 hold buffers inserted (release 1.3: 665, 4 and 4). Those lines undercount:
+the final netlist holds 6,114 cells named ``hold*`` against release 1.3's
+4,864 (1,410 of them from the tree step in both), so the global route's
+repairs added about 1,250 hold buffers more than release 1.3's; the
+placed cells rose by 1,280 (122,620 against 121,340). At the end, with the margin still on, hold
 read +15.00 ps; with it taken off, setup +45.38 ps, hold +15.00 ps, TNS 0.
 
 The same estimate as for trial B1, on the release's global route: each
@@ -130,7 +135,7 @@ wall clock, exit status 0. Stage times from the flow's logs (14 threads):
    * - Global route and its repair
      - 22 min 49 s (release 1.3: 17 min 10 s)
      - no overflow, 1,136,276 um before the repairs; 1,207 registers with
-       the branch margin, 183 hold buffers; setup +45.38 ps, hold +15.00 ps,
+       the branch margin, about 1,250 hold buffers more than release 1.3; setup +45.38 ps, hold +15.00 ps,
        TNS 0
    * - Detailed routing
      - 1 h 33 min 5 s, 41.0 GB
@@ -265,9 +270,10 @@ What is closed and what is left
 
 - Hold is closed at every corner in both modes: +7.9 ps at FF, +16.4 ps
   at TT and +21.9 ps at SS (release 1.3: -1.6, +4.8 and +11.6 ps). The cost
-  was 5 min 39 s more at the global route, 183 hold buffers there where
-  release 1.3 had 673, 131.6 um2 more cell area (0.8%) and 1.4 ps of setup
-  at SS (+21.6 ps against +23.0).
+  was 5 min 39 s more at the global route, about 1,250 more hold buffers
+  (6,114 cells named ``hold*`` in the final netlist against 4,864), 131.6
+  um2 more cell area (0.8%) and 1.4 ps of setup at SS (+21.6 ps against
+  +23.0).
 - Port skew (43.1 ps against 58.8 at SS) and clock slew (44.5 ps against
   60 at TT) stay closed, with the same margins as release 1.3 within a
   picosecond.

@@ -310,7 +310,7 @@ placement parasitics. Area is standard cells and macros.
      - +15.00 (global route)
      - 0
      - not run
-     - 1,180 registers with the margin; 124 + 8 + 7 hold buffers; estimate from release 1.3's losses +1.19 ps at FF at the least
+     - 1,180 registers with the margin; RSZ-0032 reports 124 + 8 + 7 hold buffers; estimate from release 1.3's losses +1.19 ps at FF at the least
 
    * - release 1.3: make signoff on a clean checkout, 14 threads (record "Release 1.3")
      - 3d8fb77
