@@ -5,7 +5,7 @@ mikkeli-fde integration notes
 stands between the fabric transport on its north edge and the drive-side
 root complex on its south edge. Its 1,129 signal pins are on the north,
 south and west edges, and none are on the east edge. The supply enters on
-M9 at the places where we assume the chip's bumps. Inside, 15 SRAM macros
+M9 at the places where this note assumes the chip's bumps. Inside, 15 SRAM macros
 stand in one row along the south core edge, from x = 52.92 to 294.13 um.
 
 Pin positions, supply shapes, bumps, scan chains and the abstract were read
@@ -290,7 +290,7 @@ The budgets hold at the registers only if the port registers are clocked
 near the mean. They must stay within 5% of the period, 58.8 ps, of the
 registers' mean arrival. In the release 1.4 run sign-off finds the worst
 at 43.1 ps at SS (``u_completion.stage0_tag[8]``, late), 40.4 ps at TT and
-37.4 ps at FF, with no port register outside the window. On our own clock
+37.4 ps at FF, with no port register outside the window. On the project's own clock
 report the port registers lie from -32.1 to +43.1 ps at SS and from -24.9
 to +37.4 ps at FF. A chip-level timing run should still take these
 registers' clock from the block's views, not from the mean.
@@ -329,7 +329,7 @@ Over the macros an M8 strap must stay clear of the macros' supply stacks,
 and six VDD places found no clear rail, so the VDD straps there are 5.4 um
 apart in place of 2.7 um.
 
-The supply pins stand for the chip's bumps, which we assume to be a
+The supply pins stand for the chip's bumps, which this note assumes to be a
 checkerboard of VDD and VSS pads of 16 x 16 um at a 43.2 um pitch. The
 block's bump places lie in two rows, at y = 12.15 and 55.35 um, half a pitch
 either side of the core's middle. Along a row the places are 21.6 um apart

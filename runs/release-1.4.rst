@@ -163,7 +163,7 @@ Lines of the run's output::
     PASS  clocks       16 of 16 items passed, 1364 s
     SIGNOFF PASS mikkeli_fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Our own scripts in the same command, on the final database and netlist:
+The project's own scripts in the same command, on the final database and netlist:
 the four-state run passed, the scan shift passed through all 17 chains
 (1,001 to 1,017 flops on ``clk``, 68 on ``mgmt_clk``, as in release 1.3),
 the clock report read port registers from -32.1 to +43.1 ps at SS and
