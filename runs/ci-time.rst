@@ -94,3 +94,9 @@ release's flow commit 3d8fb77), with an empty HOME, passed in 17 min 26 s
 (1,046 s), beside the release clone's hand-off views and a ``signoff run
 --only slack,clocks`` of 6 cores. It ended with ``EXIT 0`` after the goals
 run's ``SIGNOFF PARTIAL ... 4 passed``.
+
+A run on a clean clone of 5ad55f7 (release 1.4's records, after the
+release's flow commit b1a0429), with an empty HOME, passed in 22 min 28 s
+(1,348 s), beside the release clone's hand-off views for its first five
+minutes. It ended with ``EXIT 0`` after the goals run's ``SIGNOFF PARTIAL
+... 4 passed``.
