@@ -98,5 +98,5 @@ run's ``SIGNOFF PARTIAL ... 4 passed``.
 A run on a clean clone of 5ad55f7 (release 1.4's records, after the
 release's flow commit b1a0429), with an empty HOME, passed in 22 min 28 s
 (1,348 s), beside the release clone's hand-off views for its first five
-minutes. It ended with ``EXIT 0`` after the goals run's ``SIGNOFF PARTIAL
+minutes. It exited with status 0 after the goals run's ``SIGNOFF PARTIAL
 ... 4 passed``.
