@@ -246,14 +246,27 @@ supply nets): routed-release-1.4.png.
 .. image:: routed-release-1.4.png
    :width: 100%
 
+Losses measured again on release 1.4
+------------------------------------
+
+The same two ad hoc sessions as for release 1.3 (FF, functional
+constraints, endpoints under 40 ps), on the release's global route and on
+its final database with sign-off's SPEF, run after the release: 16,557
+endpoints in both lists. From the global route to the routed wires the
+hold slack moved by -0.6 ps at the median; 1% lost more than 9.9 ps, 0.1%
+more than 16.6 ps, and the worst 21.4 ps (release 1.3: 12.5, 17.2 and
+21.8 ps). The worst losses are again on paths between clock gates (input
+gate to check gate, mask group to mask group, cbus station to queue
+slots), which the margin had taken to +29 ps or more on the global route,
+so the least routed slack was +7.86 ps, sign-off's +7.9 ps.
+
 Not done
 --------
 
-- The branch margin's 12 ps and its 27 ps window come from one routed
-  run's losses (release 1.3's). The detailed route is not bit-exact, and
-  no second routed run has measured the losses again; the worst FF hold
-  path of this run (+7.9 ps) is a branch path that lay just outside the
-  window.
+- The branch margin's 12 ps and its 27 ps window come from release 1.3's
+  losses; release 1.4's losses (section above) were of the same size, but
+  the worst FF hold path of this run (+7.9 ps) is a branch path that lay
+  just outside the window, and a window that reached it was not tried.
 - Sizing, buffering and clock-pin moves inside the detailed route's own
   session, before its last call to the router, were not tried, nor a
   routed hold fix by delay cells with incremental routing. The
