@@ -37,12 +37,14 @@ Ports
      - in
      - 1
      -
-     - Management clock, 100 MHz, asynchronous to ``clk``
+     - Management clock, 100 MHz, asynchronous to ``clk``. It may stop
+       while the control port is idle (``reg_req`` and ``reg_ack`` low).
    * - ``mgmt_rst_n``
      - in
      - 1
      - async
-     - Management reset, active low
+     - Management reset, active low. It takes effect only with
+       ``mgmt_clk`` running.
    * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
      - in, out, in
      - 1, 1, 128
@@ -261,7 +263,9 @@ takes one, and each cycle in which its bit of ``drv_crd_return`` is high
 returns one. The count holds at 63. The drive side must discard every command,
 completion and credit return that it holds for this engine while ``rst_n`` is
 low, and restarts with 32 credits for each drive. Credit returns are counted
-from the edge at which ``cmd_ready`` first rises after a core reset.
+from the edge at which ``cmd_ready`` first rises after a core reset, that
+edge included. A credit returned at edge R can be taken by a commit from
+edge R + 2.
 
 
 Completion processing
@@ -281,10 +285,10 @@ before that replica's own commit. Its sample then wraps modulo 2^24, as
 below.
 
 A completion is judged against the command that held its tag at its
-acceptance edge. If a new command commits on the same tag in the four cycles
-from that edge, which only a stale or wrong completion can meet, the
-completion is dropped and counted, and the new command's mask is set as
-committed. The later replicas of one write are not a new command.
+acceptance edge. If a new command commits on the same tag at that edge or at
+one of the three edges after it, which only a stale or wrong completion can
+meet, the completion is dropped and counted, and the new command's mask is
+set as committed. The later replicas of one write are not a new command.
 
 A completion that clears a bit makes a latency sample::
 
@@ -330,8 +334,9 @@ Latency bounds
    * - Command accepted to its first dispatch
      - 8 edges
      - dispatch transfer edge minus command acceptance edge, with an empty
-       dispatch queue, a free tag, a credit at the chosen drive and
-       ``drv_dsp_ready`` high
+       dispatch queue, a free tag, a credit at the chosen drive,
+       ``drv_dsp_ready`` high and no ``OUT_WEIGHT`` or ``CONG_WEIGHT`` write
+       under way
    * - Completion accepted to the first selection that uses its estimate
      - 8 edges
      - commit edge of the first read whose choice depends on the new estimate
@@ -339,7 +344,8 @@ Latency bounds
    * - Feedthrough
      - exactly 1 edge
      - ``ft_out`` transfer edge minus ``ft_in`` transfer edge, with
-       ``ft_out_ready`` high
+       ``ft_out_ready`` high. The rate is one word per edge while
+       ``ft_out_ready`` is high.
 
 A drive completion that has been accepted is never held up by the host
 completion port. The engine takes ``drv_cpl_ready`` low instead while it
@@ -360,7 +366,7 @@ drops ``reg_req``, and the engine drops ``reg_ack``. The master holds every
 input stable from ``reg_req`` rising until ``reg_ack`` rises, and raises
 ``reg_req`` again only after ``reg_ack`` has fallen. Addresses are word
 addresses. Reads of unlisted addresses return 0 and writes to them are
-acknowledged and ignored. Write-only bits read as 0.
+acknowledged and ignored. Bits outside a register's fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +436,7 @@ acknowledged and ignored. Write-only bits read as 0.
      - ``SCORE[d]``
      - RO
      - [25:0]
-     - 0
+     - the score formula (0 with ``drv_cong_level`` at 0)
    * - 0x800 + 64 d + b, d < 24, b < 64
      - ``HIST[d][b]``
      - RO
@@ -483,6 +489,11 @@ Requests that meet
    * - Estimate reads during traffic
      - A read returns the value of some edge between ``reg_req`` rising and
        ``reg_ack`` rising.
+   * - Host release or ``HOST_LIMIT`` write and a command of that host
+     - The command is checked against the host's count and limit as they
+       stand at one edge, from the edge after its acceptance up to the edge
+       at which its dispatch or refusal first shows on a port. Every release
+       up to its acceptance edge counts.
 
 
 Resets
@@ -519,6 +530,8 @@ The lengths cover the synchronizers, the reset pipeline of the strip and one
 round trip of the control-port handshake, including the longest core access
 (a weight write), so an acknowledge from before a reset is never taken for a
 new one. After ``rst_n`` rises, ``cmd_ready`` and ``ft_in_ready`` rise within
-8 edges, and ``drv_cpl_ready`` rises within 150 edges. After
+8 edges. ``drv_cpl_ready`` rises within 150 edges or, with an
+``OUT_WEIGHT`` or ``CONG_WEIGHT`` write under way then, when that write
+ends. A histogram read waits for the clear to finish. After
 ``mgmt_rst_n`` rises, a request is taken from the fourth edge of
 ``mgmt_clk``.

@@ -93,7 +93,7 @@ scripts that it ran. Figures of the earlier passes are in their records.
 |---|---|---|---|
 | Dispatch rate, sustained | at least 100 per 100 cycles | 100 | `signoff run` bench, `+test=workload` |
 | Drive completion rate, sustained | at least 100 per 100 cycles | 100 | `signoff run` bench, `+test=workload` |
-| Command accepted to first dispatch | at most 8 cycles | 6 in every case (idle, workload, back-pressure, weight change, after each reset), on the RTL and on the routed netlist | bench, every run; `make latency`, `make latency-netlist` |
+| Command accepted to first dispatch | at most 8 cycles | 6 in every case (idle, workload, back-pressure, after a weight change, after each reset), on the RTL and on the routed netlist. A command accepted during a weight write waits for the write to end | bench, every run; `make latency`, `make latency-netlist` |
 | Completion accepted to estimate used | at most 8 cycles | 7 in every case, on the same two | bench `+test=latency`, `+test=review`; `make latency`, `make latency-netlist` |
 | Feedthrough latency | exactly 1 cycle | 1 | `signoff run` bench, every run that moves words |
 | Mutants caught (all / control) | 85% / 70% | 86.7% / 90% | `signoff run` mutants |
