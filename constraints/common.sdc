@@ -53,7 +53,8 @@ set_port_budget $core_clock 590 {ft_in_valid ft_in_data[*] ft_out_ready} {ft_in_
 set_port_budget $management_clock 5000 {reg_req reg_write reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}
 
 # Scan. Chains 0 to 15 shift on clk and chain 16 on mgmt_clk. The tester gets half of the clock period
-# each way, 5 ns at the 10 ns shift period.
+# each way, 5 ns at the 10 ns shift period. scan_mode is held by case analysis in every mode, so its delay
+# here times nothing and the integration notes give it no budget.
 set scan_budget [expr {[get_property [get_clocks clk] period] / 2}]
 set core_scan_in {scan_en scan_mode}
 set core_scan_out {}

@@ -3,7 +3,7 @@ create_clock -name clk -period 1176 [get_ports clk]
 create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 
 # The flow times the functional mode with the scan enable left free, so that hold repair also sees every
-# scan chain's shift paths. Sign-off holds scan_en in each mode.
+# scan chain's shift paths. Sign-off holds scan_en at 0 in functional mode and leaves it free in shift mode.
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/common.sdc

@@ -78,10 +78,15 @@ Plan review
      - serious
      - The crossing's data registers have no reset and load only when their
        own side starts a transfer. Each reset's minimum length covers a round
-       trip of the handshake.
-     - ``+test=reset``, ``+test=reset and +test=sweep``, ``+test=reset and +test=sweep``
-       (each reset in each cycle of a read and a write, at its minimum
-       length), and the sign-off crossings check
+       trip of the handshake. The bridge raises no acknowledge while its copy
+       of the core reset is asserted, and the core answers the held request
+       again after the reset.
+     - ``+test=sweep`` (each reset started in each management edge of a read
+       and of a write, at its minimum length: no acknowledge rises while the
+       core is in reset, and an access acknowledged after ``rst_n`` fell reads
+       or writes the register as it stands after the reset), ``+test=reset``
+       (resets in traffic, with the six ready and valid outputs checked low
+       from the second edge) and the sign-off crossings check
    * - 7
      - Changing ``OUT_WEIGHT`` with commands outstanding left each drive's
        running outstanding sum built from the old weight, so a drive was

@@ -204,8 +204,11 @@ the pin rises. The core reset then runs along the strip through two register
 stages, the second one placed per region, and every core flop takes it as a
 synchronous reset. The six ready and valid outputs (``cmd_ready``,
 ``drv_cpl_ready``, ``ft_in_ready``, ``hcpl_valid``, ``drv_dsp_valid``,
-``ft_out_valid``) are sampled low from the fourth ``clk`` edge after
-``rst_n`` falls. After ``rst_n`` rises, ``cmd_ready`` and ``ft_in_ready``
+``ft_out_valid``) are sampled low from the second ``clk`` edge after
+``rst_n`` falls. ``rst_n`` also has a synchronizer on ``mgmt_clk``, and
+``reg_ack`` does not rise from the fall of ``rst_n`` until the second
+``mgmt_clk`` edge after it rises. A request that was not acknowledged is
+carried out after the core leaves reset. After ``rst_n`` rises, ``cmd_ready`` and ``ft_in_ready``
 rise within 8 edges and ``drv_cpl_ready`` within 150, because the histogram
 banks are cleared first. After ``mgmt_rst_n`` rises, a request is taken from
 the fourth ``mgmt_clk`` edge. The constraints give each reset pin an input
@@ -270,17 +273,20 @@ inside the block are derived in the specification, section Port timing.
      - ``mgmt_clk``
      - 5,000 / 0 ps
    * - Scan, functional mode
-     - ``scan_in``, ``scan_en``, ``scan_mode``
+     - ``scan_in``
      - ``scan_out``, hold only
      - ``clk`` (chain 16 on ``mgmt_clk``)
      - 588 / 0 ps
    * - Scan, shift mode
-     - ``scan_in``, ``scan_en``, ``scan_mode``
+     - ``scan_in``, ``scan_en``
      - ``scan_out``
      - ``clk`` and ``mgmt_clk`` at 10 ns
      - 5,000 / 0 ps
 
-In shift mode every functional port keeps its functional budget. Every
+``scan_en`` is held at 0 in functional mode and timed in shift mode only.
+``scan_mode`` is a static pin with no budget. It must be set before a test
+and held, since no path from it is timed. In shift mode every functional port
+keeps its functional budget. Every
 output comes from a flop, and every data and valid input goes straight into
 one. The three ready inputs (``hcpl_ready``, ``drv_dsp_ready``,
 ``ft_out_ready``) are not registered. Each drives, through a buffer tree,
@@ -468,7 +474,7 @@ constraint file each.
      - ``constraints/func.sdc``
    * - Shift
      - 1
-     - 1
+     - free
      - 10 ns, 10 ns
      - ``constraints/shift.sdc``
 
@@ -476,7 +482,9 @@ In shift mode every clock gate is open and both reset synchronizers hold
 their resets released. The resets must stay high while the chains shift.
 The tester is given half of the shift period each way, so ``scan_in`` and
 ``scan_en`` have an input delay of 5 ns and ``scan_out`` an output delay of
-5 ns. In functional mode ``scan_out`` has no setup check, since nothing
+5 ns. ``scan_en`` is left free in shift mode, so its paths to the scan flops
+are timed for setup and hold there, and capture paths are timed at the
+10 ns period too. In functional mode ``scan_out`` has no setup check, since nothing
 reads it there. Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 has no
 constraint file of its own. The flow itself times the functional mode with
 ``scan_en`` left free, so that hold repair also sees the shift paths, and

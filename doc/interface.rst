@@ -514,12 +514,12 @@ Both resets are asserted asynchronously and released through synchronizers.
        return to their reset values, the map's valid bits are cleared and
        the histograms are cleared (128 cycles after release). ``cmd_ready``,
        ``drv_cpl_ready``, ``ft_in_ready``, ``hcpl_valid``, ``drv_dsp_valid``
-       and ``ft_out_valid`` are cleared at the third edge of ``clk`` after
-       ``rst_n`` falls (the reset crosses a synchronizer and two register
-       stages along the strip), so they are sampled low from the fourth
-       edge until the engine is out of reset. A control-port
-       request that has not been acknowledged is carried out after the core
-       leaves reset. The control port keeps running.
+       and ``ft_out_valid`` are cleared at the first edge of ``clk`` after
+       ``rst_n`` falls, so they are sampled low from the second edge until
+       the engine is out of reset. ``reg_ack`` does not rise from the fall
+       of ``rst_n`` until the second edge of ``mgmt_clk`` after it rises. A
+       control-port request that has not been acknowledged is carried out
+       after the core leaves reset. The control port keeps running.
    * - ``mgmt_rst_n``
      - 10 ``mgmt_clk`` cycles
      - Returns the control port to idle with ``reg_ack`` and ``reg_rdata``

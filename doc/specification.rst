@@ -743,10 +743,16 @@ mid-length, east), and every other flop uses it as a synchronous reset. We
 use synchronous resets because no ASAP7 scan flop has an asynchronous reset.
 Wide data registers have no reset.
 
-The six ready and valid outputs must be low from the first ``clk`` edge after
-``rst_n`` falls (the interface specification, section Resets), two edges
-before the staged reset reaches them. Their flops therefore also take the
-synchronizer's output, which is asserted at once.
+The six ready and valid flops also take the core synchronizer's output
+(``port_rst`` in the units), which is asserted at once. They are cleared at
+the first ``clk`` edge after ``rst_n`` falls and sampled low from the second,
+so no port takes a transfer into logic that the staged reset clears at the
+third edge.
+
+``rst_n`` also enters a synchronizer on ``mgmt_clk`` (``u_core_reset_mgmt``).
+While its output is asserted the bridge does not raise ``reg_ack``, because
+an answer that crossed during the reset may have been cleared by it. The
+request stays up and the core answers it again after it leaves reset.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -779,7 +785,10 @@ running sums, about 36 ``clk`` cycles in all.
 
 A core reset abandons the core access that was running, and the request is
 carried out again after the core leaves reset, so the access itself does not
-lengthen ``rst_n``. The 40 cycles leave 8 in reserve.
+lengthen ``rst_n``. The 40 cycles leave 8 in reserve. The bridge's copy of the
+core reset is released at the second ``mgmt_clk`` edge after ``rst_n`` rises,
+after the acknowledge of an abandoned access has crossed back low, so
+``reg_ack`` never rises on an answer from before the reset.
 
 ``mgmt_rst_n``, 10 ``mgmt_clk`` cycles (100 ns):
 
@@ -842,13 +851,18 @@ net of the ``scan_mode`` and ``scan_en`` trees must stay under
 240 ps of slew at SS at the tree step and at the global route, and under
 300 ps on the routed wires, and the flow's stages fail otherwise.
 
-In shift mode (``scan_mode`` 1, ``scan_en`` 1) both clocks run at 10 ns,
-every clock gate is open and both reset synchronizers hold their resets
-released. The scan ports are timed for shift mode. We assume that the tester
-interface takes half of the shift period each way, so ``scan_in`` and
-``scan_en`` have an input delay of 5 ns and ``scan_out`` an output delay of
-5 ns against the 10 ns shift clock, which leaves 4,965 ps inside the block. That easily covers the ``scan_en`` tree to
-every scan flop along the strip.
+In shift mode (``scan_mode`` 1) both clocks run at 10 ns, every clock gate is
+open and the reset synchronizers hold their resets released. ``scan_en`` is
+left free there, so its tree to every scan flop's SE pin is timed for setup
+and hold at the shift clock. We assume that the tester interface takes half
+of the shift period each way, so ``scan_in`` and ``scan_en`` have an input
+delay of 5 ns (0 at least) and ``scan_out`` an output delay of 5 ns against
+the 10 ns shift clock, which leaves 4,965 ps inside the block. That easily
+covers the ``scan_en`` tree for setup. Hold binds instead: with 0 ns the tree
+must be slower than the latest scan flop's clock against the mean, so the
+flow repairs the ``scan_en`` paths with the extra margin of the paths between
+clock branches. ``scan_mode`` is a static pin. It is set before a test and
+held, case analysis holds it in both modes, and no path from it is timed.
 
 
 Power and IR drop

@@ -10,6 +10,10 @@
 # while the hold repairs run, and loses it before the stage writes its constraints. A pin's
 # uncertainty takes the place of its clock's (8 ps in the common constraints), so the pin gets the sum.
 # The branch of a clock pin is its nearest clock gate up the tree, or the root.
+# Paths from the scan_en port take the same margin. Its input delay counts from the register nearest the
+# mean arrival, and its tree reaches scan flops in every branch. On release 1.4's routed database the
+# flow's view, which leaves scan_en free, read -3.80 ps of hold at 14 of them, against the 15 ps that the
+# global route's repairs aim for.
 
 proc grt_clock_branch {iterm} {
     for {set hops 0} {$hops < 100} {incr hops} {
@@ -70,10 +74,16 @@ proc grt_branch_margin {margin} {
         lassign $row start end
         set launch [grt_clock_pin $start]
         set capture [grt_clock_pin $end]
-        if {$launch eq "" || $capture eq ""} continue
-        set from [grt_clock_branch [sta::sta_to_db_pin $launch]]
+        if {$capture eq ""} continue
         set to [grt_clock_branch [sta::sta_to_db_pin $capture]]
-        if {$from eq $to} continue
+        if {$launch ne ""} {
+            set from [grt_clock_branch [sta::sta_to_db_pin $launch]]
+            if {$from eq $to} continue
+        } elseif {[get_full_name $start] eq "scan_en"} {
+            set from scan_en
+        } else {
+            continue
+        }
         dict incr branches "$from -> $to"
         set name [get_full_name $capture]
         if {[dict exists $::grt_branch_pins $name]} continue
@@ -81,7 +91,7 @@ proc grt_branch_margin {margin} {
         lappend new $capture
     }
     puts "Branch hold margin: [llength $rows] hold endpoints within $window ps, [llength $new] more registers\
-        reached from another clock branch take [expr {$base + $margin}] ps of hold uncertainty\
+        reached from another clock branch or from scan_en take [expr {$base + $margin}] ps of hold uncertainty\
         ([dict size $::grt_branch_pins] in all)"
     foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $branches] 0 39] {
         puts "  $count paths $pair"

@@ -9,6 +9,7 @@ module fde_completion #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        port_rst,
     input  wire        test_mode,
 
     input  wire        drv_cpl_valid,
@@ -409,7 +410,7 @@ module fde_completion #(
             cpl_drained <= 1'b0;
         end else begin
             credit_free <= credit_next;
-            drv_cpl_ready <= ready_next;
+            drv_cpl_ready <= ~port_rst & ready_next;
             cpl_drained <= ~ready_next & ~drv_cpl_ready & ~stage0_valid & ~stage1_valid & ~stage2_valid;
         end
     end

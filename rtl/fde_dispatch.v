@@ -5,6 +5,7 @@
 module fde_dispatch (
     input  wire         clk,
     input  wire         rst,
+    input  wire         port_rst,
     input  wire         test_mode,
     input  wire         cbus_valid,
     input  wire [155:0] cbus_data,
@@ -98,6 +99,7 @@ module fde_dispatch (
     fde_dispatch_buffer u_buffer (
         .clk             (clk),
         .rst             (rst),
+        .port_rst        (port_rst),
         .test_mode       (test_mode),
         .commit          (commit),
         .commit_word     (commit_word),

@@ -5,6 +5,7 @@
 module fde_dispatch_buffer (
     input  wire         clk,
     input  wire         rst,
+    input  wire         port_rst,
     input  wire         test_mode,
     input  wire         commit,
     input  wire [149:0] commit_word,
@@ -50,7 +51,9 @@ module fde_dispatch_buffer (
                 count <= count + 2'd1;
             else if (take_slot & !push)
                 count <= count - 2'd1;
-            if (advance)
+            if (port_rst)
+                drv_dsp_valid <= 1'b0;
+            else if (advance)
                 drv_dsp_valid <= !slots_empty | commit;
         end
     end

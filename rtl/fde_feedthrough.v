@@ -4,6 +4,7 @@
 module fde_feedthrough (
     input  wire         clk,
     input  wire         rst,
+    input  wire         port_rst,
     input  wire         test_mode,
     input  wire         ft_in_valid,
     output reg          ft_in_ready,
@@ -31,13 +32,15 @@ module fde_feedthrough (
             skid_valid <= 1'b0;
             ft_in_ready <= 1'b0;
         end else begin
-            if (advance)
+            if (port_rst)
+                ft_out_valid <= 1'b0;
+            else if (advance)
                 ft_out_valid <= skid_valid | accept;
             if (advance)
                 skid_valid <= 1'b0;
             else if (accept)
                 skid_valid <= 1'b1;
-            ft_in_ready <= advance | ~(skid_valid | accept);
+            ft_in_ready <= ~port_rst & (advance | ~(skid_valid | accept));
         end
     end
 

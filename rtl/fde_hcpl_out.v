@@ -7,6 +7,7 @@
 module fde_hcpl_out (
     input  wire        clk,
     input  wire        rst,
+    input  wire        port_rst,
     input  wire        test_mode,
 
     input  wire        rbus_valid,
@@ -167,6 +168,8 @@ module fde_hcpl_out (
         if (rst) begin
             hcpl_valid <= 1'b0;
             last_refusal <= 1'b0;
+        end else if (port_rst) begin
+            hcpl_valid <= 1'b0;
         end else if (advance) begin
             hcpl_valid <= completion_any | refusal_any;
             if (completion_any | refusal_any)

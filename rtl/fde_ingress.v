@@ -8,6 +8,7 @@
 module fde_ingress (
     input  wire         clk,
     input  wire         rst,
+    input  wire         port_rst,
     input  wire         test_mode,
 
     input  wire         cmd_valid,
@@ -133,7 +134,7 @@ module fde_ingress (
                 skid_pending <= lookup_skid;
             end
 
-            cmd_ready <= ~skid_valid_next & ~(map_pending_next & input_valid_next & ~input_looked_next);
+            cmd_ready <= ~port_rst & ~skid_valid_next & ~(map_pending_next & input_valid_next & ~input_looked_next);
         end
     end
 

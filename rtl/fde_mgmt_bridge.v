@@ -10,6 +10,7 @@ module fde_mgmt_bridge (
     input  wire        mgmt_rst,
     input  wire        clk,
     input  wire        rst,
+    input  wire        core_rst_mgmt,
 
     input  wire        reg_req,
     output reg         reg_ack,
@@ -64,7 +65,9 @@ module fde_mgmt_bridge (
             else if (reg_ack & ~request_in)
                 request_level <= 1'b0;
 
-            if (request_level & ack_sync & ~reg_ack) begin
+            // An answer seen while the core is in reset may have been cleared by it, so the
+            // acknowledge waits and the held request is answered again after the reset.
+            if (request_level & ack_sync & ~reg_ack & ~core_rst_mgmt) begin
                 reg_ack <= 1'b1;
                 reg_rdata <= response_hold;
             end else if (~request_level & ~ack_sync) begin

@@ -73,6 +73,16 @@ module mikkeli_fde #(
         .rst       (mgmt_rst)
     );
 
+    // The control port's copy of the core reset holds reg_ack low while the core is in reset
+    wire core_rst_mgmt;
+
+    fde_reset_sync u_core_reset_mgmt (
+        .clk       (mgmt_clk),
+        .rst_n     (rst_n),
+        .test_mode (scan_mode),
+        .rst       (core_rst_mgmt)
+    );
+
     // Two stages carry the core reset along the strip
     always @(posedge clk) begin
         core_rst_stage <= core_rst_sync;
@@ -97,6 +107,7 @@ module mikkeli_fde #(
         .mgmt_rst        (mgmt_rst),
         .clk             (clk),
         .rst             (rst_west),
+        .core_rst_mgmt   (core_rst_mgmt),
         .reg_req         (reg_req),
         .reg_ack         (reg_ack),
         .reg_write       (reg_write),
@@ -167,6 +178,7 @@ module mikkeli_fde #(
     fde_ingress u_ingress (
         .clk           (clk),
         .rst           (rst_west),
+        .port_rst      (core_rst_sync),
         .test_mode     (scan_mode),
         .cmd_valid     (cmd_valid),
         .cmd_ready     (cmd_ready),
@@ -206,6 +218,7 @@ module mikkeli_fde #(
     fde_hcpl_out u_hcpl_out (
         .clk            (clk),
         .rst            (rst_west),
+        .port_rst       (core_rst_sync),
         .test_mode      (scan_mode),
         .rbus_valid     (rbus_mid_valid),
         .rbus_data      (rbus_mid_data),
@@ -269,6 +282,7 @@ module mikkeli_fde #(
     fde_feedthrough u_feedthrough (
         .clk          (clk),
         .rst          (rst_mid),
+        .port_rst     (core_rst_sync),
         .test_mode    (scan_mode),
         .ft_in_valid  (ft_in_valid),
         .ft_in_ready  (ft_in_ready),
@@ -296,6 +310,7 @@ module mikkeli_fde #(
     fde_dispatch u_dispatch (
         .clk            (clk),
         .rst            (rst_east),
+        .port_rst       (core_rst_sync),
         .test_mode      (scan_mode),
         .cbus_valid     (cbus_mid_valid),
         .cbus_data      (cbus_mid_data),
@@ -330,6 +345,7 @@ module mikkeli_fde #(
     fde_completion #(.TAG_DEPTH(TAG_DEPTH)) u_completion (
         .clk            (clk),
         .rst            (rst_east),
+        .port_rst       (core_rst_sync),
         .test_mode      (scan_mode),
         .drv_cpl_valid  (drv_cpl_valid),
         .drv_cpl_ready  (drv_cpl_ready),

@@ -112,4 +112,4 @@ reason = "asserted asynchronously and released through each domain's own two-flo
 scheme = "other"
 from = ["rst_n", "mgmt_rst_n"]
 modes = ["shift"]
-reason = "scan_mode holds both reset synchronisers' outputs released, and the resets stay high while the chains shift"
+reason = "scan_mode holds every reset synchroniser's output released, and the resets stay high while the chains shift"

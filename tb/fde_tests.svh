@@ -429,6 +429,12 @@
             wait_core_ready();
     endtask
 
+    // An acknowledge that rose between the fall of rst_n and the core leaving reset (the staged reset's
+    // release, a few clk edges after the rise)
+    function automatic bit in_core_reset(realtime ack_time, realtime rise_time);
+        return ack_time > core_fall_time && ack_time < rise_time + 5 * period_ns;
+    endfunction
+
     // Length in management edges of an undisturbed access
     task automatic access_length(bit write, logic [11:0] addr, logic [31:0] data, output int edges);
         logic [31:0] value;
@@ -472,7 +478,10 @@
                 swept_access(0, kind, offset, ADDR_CONG_WEIGHT, 0, value, ok, ack_time, rise_time);
                 if (kind == 0 && !ok)
                     fail($sformatf("read cut off by a core reset at offset %0d", offset));
-                if (ok && value !== 32'h5a && !(kind != 1 && value === CONG_WEIGHT_RESET))
+                if (kind != 1 && ok && in_core_reset(ack_time, rise_time))
+                    fail($sformatf("read acknowledged during a %s reset at offset %0d",
+                                   kind == 0 ? "core" : "combined", offset));
+                else if (ok && value !== ((kind != 1 && ack_time > core_fall_time) ? CONG_WEIGHT_RESET : 32'h5a))
                     fail($sformatf("read under a %s reset at offset %0d returned %h",
                                    kind == 0 ? "core" : kind == 1 ? "management" : "combined", offset, value));
                 // The access right after the reset
@@ -494,20 +503,26 @@
                 if (kind == 0) begin
                     if (!ok)
                         fail($sformatf("write cut off by a core reset at offset %0d", offset));
+                    else if (in_core_reset(ack_time, rise_time))
+                        fail($sformatf("write acknowledged during the core reset at offset %0d, weight reads %h",
+                                       offset, value));
                     else if (ack_time < core_fall_time && value !== OUT_WEIGHT_RESET)
                         fail($sformatf("write acknowledged before the core reset at offset %0d, weight reads %h",
                                        offset, value));
-                    else if (ack_time > rise_time && value !== 32'h33)
+                    else if (ack_time > core_fall_time && value !== 32'h33)
                         fail($sformatf("write acknowledged after the core reset at offset %0d, weight reads %h",
                                        offset, value));
-                    else if (value !== 32'h33 && value !== OUT_WEIGHT_RESET)
-                        fail($sformatf("weight reads %h after a core reset at write offset %0d", value, offset));
                 end else if (kind == 1) begin
                     if (value !== 32'h33 && value !== previous_weight)
                         fail($sformatf("weight reads %h after a management reset at write offset %0d (was %h)", value,
                                        offset, previous_weight));
                 end else begin
-                    if (value !== 32'h33 && value !== OUT_WEIGHT_RESET)
+                    if (ok && in_core_reset(ack_time, rise_time))
+                        fail($sformatf("write acknowledged during both resets at offset %0d", offset));
+                    else if (ok && ack_time > core_fall_time && value !== 32'h33)
+                        fail($sformatf("write acknowledged after both resets at offset %0d, weight reads %h",
+                                       offset, value));
+                    else if (value !== 32'h33 && value !== OUT_WEIGHT_RESET)
                         fail($sformatf("weight reads %h after both resets at write offset %0d", value, offset));
                 end
                 // Settle the model on a known weight

@@ -1003,7 +1003,7 @@ module mikkeli_fde_tb;
         ft_in_valid = 1;
     endtask
 
-    // Outputs must stay low while the logic behind them is in reset
+    // Outputs must be sampled low from the second edge after rst_n falls, until the core leaves reset
     // A fall since the last check is fresh, whatever the count says before its clearing lands.
     bit rst_n_at_last_check = 1;
 
@@ -1011,7 +1011,7 @@ module mikkeli_fde_tb;
         bit fresh_fall;
         fresh_fall = rst_n_at_last_check && !rst_n;
         rst_n_at_last_check = rst_n;
-        if (!rst_n && !fresh_fall && edges_since_fall >= 4) begin
+        if (!rst_n && !fresh_fall && edges_since_fall >= 1) begin
             if (cmd_ready || drv_cpl_ready || ft_in_ready || hcpl_valid || drv_dsp_valid || ft_out_valid)
                 fail($sformatf("in core reset (%0d edges after rst_n fell): cmd_ready %b drv_cpl_ready %b ft_in_ready %b hcpl_valid %b drv_dsp_valid %b ft_out_valid %b",
                                edges_since_fall, cmd_ready, drv_cpl_ready, ft_in_ready, hcpl_valid, drv_dsp_valid,
