@@ -64,6 +64,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set_port_budget $core_clock $scan_budget $core_scan_in $core_scan_out
 set_port_budget $management_clock $scan_budget {scan_in[16]} {scan_out[16]}
+# scan_en also reaches the 68 flops of chain 16, so it has the same budget against mgmt_clk.
+set_input_delay {*}$management_clock -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$management_clock -min 0 -add_delay [get_ports scan_en]
+# Each clock's copy of the scan_en budget times the scan flops of that clock. The tester drives scan_en for
+# both chains' clocks, so a copy that reaches the other clock's flops is no crossing.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+# As above, the mgmt_clk copy at the clk flops.
+set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets
 set_input_delay {*}$core_clock 0 [get_ports rst_n]

@@ -283,7 +283,9 @@ inside the block are derived in the specification, section Port timing.
      - ``clk`` and ``mgmt_clk`` at 10 ns
      - 5,000 / 0 ps
 
-``scan_en`` is held at 0 in functional mode and timed in shift mode only.
+``scan_en`` is held at 0 in functional mode and timed in shift mode only,
+against ``clk`` at the 16 ``clk`` chains and against ``mgmt_clk`` at
+chain 16.
 ``scan_mode`` is a static pin with no budget. It must be set before a test
 and held, since no path from it is timed. In shift mode every functional port
 keeps its functional budget. Every

@@ -854,7 +854,8 @@ net of the ``scan_mode`` and ``scan_en`` trees must stay under
 In shift mode (``scan_mode`` 1) both clocks run at 10 ns, every clock gate is
 open and the reset synchronizers hold their resets released. ``scan_en`` is
 left free there, so its tree to every scan flop's SE pin is timed for setup
-and hold at the shift clock. We assume that the tester interface takes half
+and hold at the shift clock. It has the same budget against both clocks, and
+each copy times the flops of its own clock. We assume that the tester interface takes half
 of the shift period each way, so ``scan_in`` and ``scan_en`` have an input
 delay of 5 ns (0 at least) and ``scan_out`` an output delay of 5 ns against
 the 10 ns shift clock, which leaves 4,965 ps inside the block. That easily

@@ -6,7 +6,8 @@ REPORT_DIR = build/reports
 REPORT_CORNERS = $(or $(CORNER),WC BC)
 REPORT_SESSION = . $(REPORT_DIR)/flow_settings.sh && REPORT_SPEF=$(REPORT_SPEF)
 
-.PHONY: clock-report clock-report-bad slvt-share slvt-share-bad bus-plan-slack bus-plan-slack-bad bus-layers bus-layers-bad
+.PHONY: clock-report clock-report-bad slvt-share slvt-share-bad bus-plan-slack bus-plan-slack-bad bus-layers bus-layers-bad \
+	scan-enable-timing scan-enable-timing-bad
 
 # The flow's library lists and platform, as the flow itself sets them
 $(REPORT_DIR)/flow_settings.sh: flow/config.mk
@@ -28,6 +29,9 @@ bus-plan-slack: $(REPORT_DIR)/flow_settings.sh
 
 bus-layers:
 	REPORT_ODB=$(REPORT_ODB) $(OPENROAD) scripts/bus_layers.tcl
+
+scan-enable-timing: $(REPORT_DIR)/flow_settings.sh
+	$(REPORT_SESSION) REPORT_ODB=$(REPORT_ODB) $(OPENROAD) scripts/scan_enable_timing.tcl
 
 # Failing cases. Each builds a bad copy of the database and expects the report to fail with its message.
 clock-report-bad: $(REPORT_DIR)/flow_settings.sh
@@ -67,3 +71,14 @@ bus-layers-bad:
 	REPORT_ODB=$(REPORT_DIR)/tests/return_bus_unrouted.odb $(OPENROAD) scripts/bus_layers.tcl > $(REPORT_DIR)/tests/bus_layers.log 2>&1; \
 	    status=$$?; grep FAIL $(REPORT_DIR)/tests/bus_layers.log; \
 	    test $$status -ne 0 && grep -q "FAIL return bus, west half: .* nets have no routed wire" $(REPORT_DIR)/tests/bus_layers.log
+
+# Shift constraints that hold scan_en, as the functional ones do, must leave every SE pin untimed
+scan-enable-timing-bad: $(REPORT_DIR)/flow_settings.sh
+	mkdir -p $(REPORT_DIR)/tests
+	sed 's/^set_case_analysis 1 \[get_ports scan_mode\]$$/&\nset_case_analysis 1 [get_ports scan_en]/' constraints/shift.sdc \
+	    > $(REPORT_DIR)/tests/scan_en_held.sdc
+	grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $(REPORT_DIR)/tests/scan_en_held.sdc
+	$(REPORT_SESSION) REPORT_ODB=$(REPORT_ODB) REPORT_SDC=$(REPORT_DIR)/tests/scan_en_held.sdc \
+	    $(OPENROAD) scripts/scan_enable_timing.tcl > $(REPORT_DIR)/tests/scan_enable_timing.log 2>&1; \
+	    status=$$?; grep FAIL $(REPORT_DIR)/tests/scan_enable_timing.log; \
+	    test $$status -ne 0 && grep -q "FAIL scan_en: setup timed at 0 of" $(REPORT_DIR)/tests/scan_enable_timing.log

@@ -48,8 +48,8 @@ ci-flow:
 signoff: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	for target in four-state scan-shift clock-report slvt-share bus-plan-slack bus-layers check-floorplan \
-	    latency latency-netlist; do \
+	for target in four-state scan-shift scan-enable-timing clock-report slvt-share bus-plan-slack bus-layers \
+	    check-floorplan latency latency-netlist; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
