@@ -842,7 +842,7 @@ next. The synthesis of the current RTL has 16,197 scan flops, so a ``clk``
 chain holds 999 to 1,015 flops and the ``mgmt_clk`` chain 68.
 
 ``scan_mode`` reaches every clock gate's test enable and the reset bypasses
-(187 loads). The flow holds it by case analysis, so repair leaves its nets
+(188 loads). The flow holds it by case analysis, so repair leaves its nets
 alone and the tree is sized by rule: leaves of at most 8 loads within 30 um
 of the strip, each on a BUFx4, hung on a chain of repeaters, one for each
 60 um. The tree step moves clock gates to balance their registers, so it
