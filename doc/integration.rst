@@ -285,7 +285,8 @@ inside the block are derived in the specification, section Port timing.
 
 ``scan_en`` is held at 0 in functional mode and timed in shift mode only,
 against ``clk`` at the 16 ``clk`` chains and against ``mgmt_clk`` at
-chain 16.
+chain 16, so the tester must meet its 5 ns at both clocks. The copy of each
+budget that reaches the other clock's flops is a false path.
 ``scan_mode`` is a static pin with no budget. It must be set before a test
 and held, since no path from it is timed. In shift mode every functional port
 keeps its functional budget. Every
@@ -557,16 +558,17 @@ paths through them in both Liberty views, are therefore estimates.
 Open items
 ----------
 
-The release 1.4 run ended its sign-off with SIGNOFF PASS and 29 checks
-passed, with no row in the pending list (``signoff/pending``): setup at
-every corner (+21.6 ps at SS), hold at every corner (+7.9 ps at FF), every
-pin's slew and capacitance, the port-register window and clock slew at
-every corner, routing, LVS, DRC, IR drop and the scan ports pass. Release
-1.3's hold miss at FF (-1.6 ps on seven endpoints between two clock gates)
-is closed by a larger hold margin on such paths in the repairs before
-routing (record "Release 1.4"). The smallest margins left at FF are hold
-paths between clock gates, and a chip-level run that times the block flat
-should leave the block its own hold margin there.
+Release 1.5 changes the reset handling at the ports and the control port,
+and times ``scan_en`` in shift mode. It has no sign-off verdict yet: its
+layout run was stopped in detailed routing (record "Release 1.5"). The last
+verdict, SIGNOFF PASS with 29 checks passed, is release 1.4's, on the
+earlier RTL and with ``scan_en`` held in both modes. One item of
+``signoff/pending`` stays open by design: sign-off's constrained check
+asks a crossing bound on the copy of each ``scan_en`` budget that reaches
+the other clock's flops, which is a false path (section Port budgets).
+The smallest margins left at FF in release 1.4 were hold paths between
+clock gates, and a chip-level run that times the block flat should leave
+the block its own hold margin there.
 
 The release record lists what was not run. Two assumptions of this note
 also wait for the chip, namely the bump grid and the SRAM layouts that the

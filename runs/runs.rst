@@ -292,6 +292,16 @@ placement parasitics. Area is standard cells and macros.
      - 0 after round 6; deck clean
      - 15,953.4 cells (sign-off)
 
+   * - release 1.5: make signoff on a clean checkout, 14 threads, stopped in detailed routing (record "Release 1.5")
+     - a8a93c5, moved on to c80931a during the tree step
+     - global route with repair; detailed routing round 1 of the router
+     - +48.77 (global route)
+     - 0
+     - +15.02 (global route)
+     - 0
+     - 37,743 after round 0, stopped in round 1
+     - 1,452 registers with the branch margin; 4,735 hold buffers at the tree step
+
    * - release 1.4: make signoff on a clean checkout, 14 threads (record "Release 1.4")
      - b1a0429
      - GDS, views, whole sign-off run (SIGNOFF PASS, 29 checks passed, no pending row), hand-off views

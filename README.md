@@ -24,33 +24,34 @@ items).
 
 ## Status
 
-Signed off. Release 1.4 is commit b1a0429: `make signoff THREADS=14
-SIGNOFF_CORES=12` ran on it once, from a fresh clone with an empty
-`build/` and no row in `signoff/pending`, from synthesis to GDS, views, the
-whole `signoff run` and the project's own scripts (record "Release 1.4: make signoff
-from a clean checkout"); `make handoff` then ran in the same clone. Its
-verdict is SIGNOFF PASS with 29 checks passed (not applicable: frozen,
-antenna, rebuilt, levels, record), and every one of the project's own scripts passed.
+Not signed off. Release 1.5 (commit c80931a) changes the RTL and the
+constraints. The bench, coverage and mutants pass on it, CI passed on a
+clean clone of it, and `signoff run --early` on its placed database leaves
+only the item below open. Its `make signoff` run, on a fresh clone with an
+empty `build/`, reached the detailed route and was stopped in the router's
+second round, so release 1.5 has no sign-off verdict yet (record "Release
+1.5"). The last verdict is
+release 1.4's SIGNOFF PASS, on the earlier RTL.
 
-Closed in that run, against release 1.3: hold at FF, +7.9 ps in both modes
-(release 1.3: -1.6 ps on seven endpoints), +16.4 ps at TT and +21.9 ps at
-SS. Release 1.3's misses were traced to its clock branches: from the global
-route to the routed wires the clock pins came out earlier by amounts that
-differ from one branch of the tree to another, so hold paths between two
-clock gates lost up to 21.8 ps and the rest at most 13.9 ps. The hold
-repairs on the global route now give registers that a hold path from
-another clock branch reaches 12 ps more hold margin, chosen again before
-each repair (flow/grt_branch.tcl).
+Release 1.5 mends three faults of release 1.4 (record "Release 1.5: core
+reset at the ports, scan enable timed"). The six ready and valid outputs
+now clear at the first `clk` edge after `rst_n` falls, so no port takes a
+transfer into logic that the staged reset clears at the third. The control
+port holds `reg_ack` low while its copy of the core reset is asserted, and
+the core carries a held request out again after the reset, so an access is
+no longer lost after an acknowledge during a core reset. The shift
+constraints leave `scan_en` free, with its budget against each shift clock,
+so its tree to all 16,197 SE pins has a setup and a hold check (`make
+scan-enable-timing` on the placed database). Sign-off's
+constrained check asks a crossing bound on the copy of each budget that
+reaches the other clock's flops, which are false paths and which no bound
+within the 1.176 ns limit can hold. That item stands open in
+`signoff/pending` as a tool row, and `make scan-enable-timing` stands in
+for it.
 
-Still closed: setup at every corner (+21.6 ps at SS), port-register skew
-43.1 ps at SS against 58.8, clock slew 44.5 ps at TT against 60, slew and
-capacitance on every data pin, detailed routing (no violation), LVS, DRC,
-IR drop (1.13%), every scan chain's shift, the four-state run, both
-latency bounds and the bus plan's slack on every segment.
-
-Spare cells were merged with release 1.3's flow and judged at the global
-route in two trials; they are not in the release (record "Release 1.3",
-section Spare cells).
+Release 1.4 (commit b1a0429, record "Release 1.4: make signoff from a
+clean checkout") read SIGNOFF PASS with 29 checks passed, with the shift
+constraints holding `scan_en`, so no path from it was timed.
 
 Release 1.3 (commit 3d8fb77, record "Release 1.3: make signoff from a
 clean checkout") read SIGNOFF FAIL with 27 passed: hold -1.6 ps at FF and
@@ -79,11 +80,14 @@ commit fc0d724 (a five-level AND prefix for the increment, and the head
 register loaded through an enable on the free clock). Bench and mutants pass
 on it, and its synthesis gives 102,806 cells (112,067 with ABC's area
 script). The first full pass is of the RTL of da99318; the second and third
-passes are of fc0d724.
+passes are of fc0d724. The reset changes of release 1.5 (commit 8f7a14d)
+have their reason in two failing bench checks, which fail on the RTL of
+fc0d724 (record "Release 1.5").
 
 ## Targets and results
 
-Every figure in the table comes from the release 1.4 run (commit b1a0429,
+The figures below are those of release 1.4, on the RTL and constraints before
+release 1.5's change. Every figure in the table comes from the release 1.4 run (commit b1a0429,
 `make signoff` on a clean checkout, record "Release 1.4"): the flow's
 stage logs for placement, tree and global routing, the `signoff run` of
 that command for the routed rows, bench, coverage and mutants, and the project's own
@@ -127,9 +131,13 @@ tree net (with the spare cells' placement it put 29 pins on one net, and
 port registers where sign-off counts 1,172; the routed-database ECO's only
 hold move takes SLVT cells on a failing path back to LVT, so hold rests on
 the global route's margins, and the 12 ps branch margin comes from the
-losses of one routed run (release 1.3); the routed FF hold of +7.9 ps is on
-a path between two mask groups that read +29.3 ps on the global route,
-outside the branch margin's 27 ps window; the spare cells wait on branches
+losses of one routed run (release 1.3); sign-off's constrained check is
+open on the false copies of the `scan_en` budget (a tool row), so its
+crossing bounds in shift mode rest on that row's reason, and
+`make scan-enable-timing` only checks that every SE pin has a setup and a
+hold path from its own clock's copy (sign-off's slack items judge the
+slack); the tree step of release 1.5 put in 4,735 hold buffers where
+release 1.4's put in 1,410, which was not analysed; the spare cells wait on branches
 `spare-cells` and `spare-trial`, at the cost of 4,231 hold buffers at the
 tree step; sizing, buffering and clock-pin moves inside the detailed
 route's own session, on its extracted wires, have not been tried; the
