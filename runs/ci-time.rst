@@ -100,3 +100,11 @@ release's flow commit b1a0429), with an empty HOME, passed in 22 min 28 s
 (1,348 s), beside the release clone's hand-off views for its first five
 minutes. It exited with status 0 after the goals run's ``SIGNOFF PARTIAL
 ... 4 passed``.
+
+A run on a clean clone of c80931a (release 1.5's RTL, constraints and
+pending rows), with an empty HOME and ``nice -n 10``, passed in 43 min 32 s
+(2,612 s), beside release 1.5's run at 14 threads from its placement to its
+global route. It exited with status 0 after the goals run's ``SIGNOFF
+PARTIAL ... 4 passed``, with ``early`` showing ``constrained`` open on the
+``crossings/shift`` row. A run on a clean clone of a8a93c5, before the
+pending rows, failed in ``early`` on that item (42 min 34 s, exit 2).
