@@ -128,7 +128,7 @@ the global route against release 1.4.
        the margin at the first repair, 91, 7 and none after it; setup
        +48.77 ps, hold +15.02 ps, TNS 0
    * - Detailed routing
-     - stopped at 16:05, 2 h 13 min in, in round 1 (38.9 GB)
+     - stopped at 15:45, 1 h 54 min in, in round 1 (39.0 GB)
      - 37,743 violations after round 0 (release 1.4: 37,281), 19,362 at
        60% of round 1
 
@@ -149,8 +149,9 @@ global route's guides are not drawn.
 
 Round 0 of the router took about 66 min and round 1 had reached 60% after
 47 min, against 1 h 33 min for the whole route of release 1.4 with nothing
-beside it. The run was stopped there, so its ECO, GDS, sign-off and the
-project's own scripts on the routed database did not run.
+beside it. At that rate the route, ECO, GDS, sign-off and the project's own
+scripts would have ended about 17:15, so the run was stopped at 15:45 and
+none of them ran.
 
 Checks on the change
 --------------------
