@@ -89,20 +89,31 @@ register that a hold path from ``scan_en`` reaches within 27 ps the same
 ``scan_mode`` is a static pin, held by case analysis in both modes, and the
 integration notes give it no budget.
 
-The run
--------
+The first run, stopped
+----------------------
 
-Release 1.5 is commit c80931a. It has no sign-off verdict: ``make signoff
-THREADS=14 SIGNOFF_CORES=12`` was stopped in detailed routing. It began on a
-fresh clone of a8a93c5 at 11:25, with an empty build/ (a link
-to an empty folder under /var/cache), the lock beside the clone and an empty
-``signoff/pending``. At 12:18, during the tree step, the clone was moved on
-to c80931a, which adds the two pending rows and the own-clock test of
-``scripts/scan_enable_timing.tcl`` and changes a line of the specification.
-The flow reads none of them, so every stage ran from the same inputs as at
-a8a93c5. A CI check (``.ci/run`` on clean clones of a8a93c5 and c80931a,
-8 threads) ran beside it until 13:05, which slowed placement, the tree and
-the global route against release 1.4.
+A first ``make signoff THREADS=14 SIGNOFF_CORES=12`` began on a fresh clone
+of a8a93c5 and was moved on to c80931a during the tree step (the later
+commits add the pending rows, the own-clock test of
+``scripts/scan_enable_timing.tcl`` and a line of the specification, which
+the flow does not read). A CI check ran beside it for its first 1 h 40 min.
+It reached the global route with no overflow (1,110,344 um before the
+repairs), setup +48.77 ps and hold +15.02 ps after repair, 1,452 registers
+with the branch margin, and was stopped in round 1 of detailed routing
+(37,743 violations after round 0), since at its pace it would have ended
+past the time set for landing. The picture
+``runs/global-route-release-1.5.png`` is of its global-route database.
+
+The second run
+--------------
+
+Release 1.5 is commit 36f8f48, whose RTL, constraints and flow are those of
+c80931a; the commits between change documents and the reason text of one
+pending row. ``make signoff THREADS=14 SIGNOFF_CORES=12`` ran on a fresh
+clone of it from 16:28, with an empty ``build/`` (a link to an empty
+folder under /var/cache), the lock copied in beside the clone and nothing
+else running beside it but single-threaded read-only timing sessions on its
+saved databases.
 
 .. list-table::
    :header-rows: 1
@@ -111,47 +122,87 @@ the global route against release 1.4.
      - Time
      - Figures at the end of the stage
    * - Synthesis (1_2_yosys) and floorplan
-     - 4 min 3 s and 2 min 0 s
-     - 111,431 cells at synthesis
+     - 3 min 17 s and 35 s
+     - as the first run
    * - Placement
-     - 20 min 44 s global, 2 min 7 s resize, 5 min 56 s detailed
-     - setup +50.78 ps (placement estimate), TNS 0
+     - 15 min 26 s global, 1 min 27 s resize, 3 min 57 s detailed
+     - setup +50.78 ps (placement estimate), TNS 0; HPWL after detailed
+       placement 706,521.8 um, as the first run
    * - Tree (flow/cts_post.tcl)
-     - 30 min 22 s
-     - setup +8.12 ps, hold +4.84 ps after 4,735 hold buffers (release 1.4:
-       1,410 buffers and -17.19 ps; not analysed)
+     - 23 min 24 s
+     - setup +8.12 ps, hold +4.84 ps after 4,735 hold buffers, as the
+       first run
    * - Global route and its repair
-     - 1 h 10 min 1 s (release 1.4: 22 min 49 s)
-     - no overflow, 1,110,344 um before the repairs; 1,452 registers with
-       the branch margin (release 1.4: 1,207), among them the scan flops
-       that ``scan_en`` reaches within 27 ps; 3,038 hold endpoints under
-       the margin at the first repair, 91, 7 and none after it; setup
-       +48.77 ps, hold +15.02 ps, TNS 0
+     - 2 h 20 min 5 s
+     - no overflow, 1,107,218 um before the repairs (first run: 1,110,344);
+       1,439 registers with the branch margin; 2,916 hold endpoints under
+       the margin at the first repair, 98, 4 and none after it; setup
+       +49.56 ps, hold +15.00 ps
    * - Detailed routing
-     - stopped at 15:45, 1 h 54 min in, in round 1 (39.0 GB)
-     - 37,743 violations after round 0 (release 1.4: 37,281), 19,362 at
-       60% of round 1
+     - round 0 52 min 2 s (peak 36.6 GB); round 1 still running when this
+       record was written
+     - 37,584 violations after round 0 (first run: 37,743)
 
-Lines of the global route's log::
+The global route's first hold repair took about 1 h 40 min of the stage's
+2 h 20 min, for 2,916 endpoints (the first run's took 3,038 in a stage of
+70 min beside a CI check). From its 130th iteration to its end its worst
+endpoint stayed at -23.37 ps (with the branch margin's 20 ps of
+uncertainty): ``u_completion.u_store.entry_word[22]``'s scan input, whose
+path runs directly from the QN pin of ``u_feedthrough.out_data[21]``, a
+register of the feedthrough's output port. The repair ended on it with
+RSZ-0064 ("Unable to repair all hold checks within margin"), while the
+design's worst setup slack stood at +45.01 ps, on the 45 ps setup margin of
+the stage's repairs. In the resizer's source (RepairHold) a hold buffer is
+taken back when the design's worst setup slack falls and ends under the
+setup margin; that this held the endpoint back is reasoned from the source
+and was not traced. After the second setup repair (worst setup +49.56 ps)
+the second hold repair fixed it with one HB4xp67: a timing session on the
+stage's database (global-route parasitics, flow constraints, BC) reads
++27.8 ps there without the branch margin.
 
-    Branch hold margin: 15172 hold endpoints within 27 ps, 1404 more registers reached from another clock branch or from scan_en take 20 ps of hold uncertainty (1404 in all)
-      99 paths scan_en -> u_ingress.u_cbus_gate.u_icg
-    [INFO RSZ-0046] Found 3038 endpoints with hold violations.
-    Hold with the branch margin on 1452 clock pins:
-    worst slack min 15.02
-    Global route, after repair
-    worst slack max 48.77
+The tree step's hold repair
+---------------------------
 
-The picture (``runs/global-route-release-1.5.png``, from
-``scripts/write_def.tcl`` and ``scripts/layout_picture.py`` on
-``5_1_grt.odb``) shows the placed cells, the macro row and the pins; the
-global route's guides are not drawn.
+The tree step put in 4,735 hold buffers, where release 1.4's put in 1,410
+and ended at -17.19 ps after legalisation; release 1.4's final netlist held
+6,114 cells named ``hold*``, so its global route added about 4,700. Three
+sessions on this run's tree database (``4_cts.odb``), run beside the global
+route, read where the buffers go (``make clock-report`` and two ad hoc
+sessions, not in the tree):
 
-Round 0 of the router took about 66 min and round 1 had reached 60% after
-47 min, against 1 h 33 min for the whole route of release 1.4 with nothing
-beside it. At that rate the route, ECO, GDS, sign-off and the project's own
-scripts would have ended about 17:15, so the run was stopped at 15:45 and
-none of them ran.
+- By the first sequential pins that each buffer's chain reaches, through
+  logic where it feeds logic (an odb walk, no timing): 1,055 reach only
+  SRAM inputs (write data, address, mask and enables), 594 SRAM inputs and
+  flops, 1,803 only flops' D pins, 1,198 only flops' SI pins (shift paths)
+  and 85 other pins.
+- Clock arrival at SS on placement estimates (``make clock-report``): the
+  registers arrive from 361.8 to 537.8 ps (mean 437.1 ps), the 29 SRAM
+  clock pins from 469.0 to 584.1 ps (mean 516.2 ps). The SRAMs are clocked
+  one clock gate after the registers among which their gates sit
+  (flow/cts_post.tcl), and each SRAM input needs about 50 ps of hold, so
+  the SRAM input paths start furthest short; the worst before the repair
+  was -148.7 ps at ``waddr_in[0]`` of histogram bank 0.
+- Grouped by clock gate, three gates of the command path,
+  ``u_ingress.u_check_gate``, ``u_ingress.u_cbus_gate`` and
+  ``u_cbus_station.u_gate`` (438 registers), clock their registers at 512
+  to 538 ps, 75 to 100 ps after the mean; the other gates' registers lie
+  from 399.9 to 475.3 ps. Paths into those three were among the worst before
+  the repair (``u_ingress.check_data[11]`` SI, ``u_ingress.cbus_word[135]``
+  D, ``u_cbus_station.data_q[121]`` SI). Why the gate balance
+  (flow/cts_balance.tcl) left them late was not read.
+
+Release 1.4's tree database no longer exists, and its tree step was not
+run again, so the same figures for it are not known: which of the three
+causes grew, and by how much, is open. Trial S of record "Release 1.3"
+showed the same swing on one flow (4,231 tree-step hold buffers against
+1,410) with a register skew of 173.5 ps at SS against 128.2 ps. The tree
+step comes out the same from the same placement: this run's tree step gave
+the first run's figures to the hundredth of a picosecond.
+
+The two runs' synthesis netlists differ in 488 lines, all in which
+histogram bank's name an equal net keeps (``ones_16`` and ``ones_32`` of
+banks 0 to 2), so their databases differ in names; placement and tree
+gave the same figures, but the global routes came out 3,126 um apart.
 
 Checks on the change
 --------------------
@@ -177,6 +228,12 @@ Checks on the change
        +4,192.4 ps, hold +80.7 ps (ideal clocks)
    * - ``make scan-enable-timing-bad`` on the CI placement
      - fails as it must: 0 of 16,197 SE pins timed
+   * - ``signoff run --early`` again with signoff 1.6d, whose notes ask
+       that every ``tool:`` row be tried again, on the first run's placed
+       database (``-j 12``, 2 min 58 s)
+     - the same: constrained 18 of 19, ``crossings/shift`` open on its
+       row (68 ``mgmt_clk`` and 16,129 ``clk`` SE pins without a bound), so
+       both rows stay
 
 A synchronous shift mode was also measured, to see whether the two clocks
 could be timed together there with no crossing at all: on the release's
@@ -188,8 +245,21 @@ not taken.
 Not run
 -------
 
-The routed database, ECO, GDS, the whole ``signoff run``, the hand-off
-views and the project's own scripts on the routed database of release 1.5
-(scan shift, clock report, SLVT share, bus plan, latency on the routed
-netlist). The cause of the tree step's larger hold repair was not looked
-into.
+- The routed database, ECO, GDS, the whole ``signoff run``, the hand-off
+  views and the project's own scripts on the routed database of release
+  1.5 (scan shift, clock report, SLVT share, bus plan, latency on the
+  routed netlist).
+- Release 1.4's flow up to the tree step, to compare its tree with this
+  one's by the same sessions.
+- A trace of the global route's first hold repair on
+  ``u_completion.u_store.entry_word[22]``, to confirm why it took no buffer.
+
+Resuming
+--------
+
+The second run's databases up to ``5_1_grt.odb`` stay under
+/var/cache/mikkeli-fde/release7-build. A clone of 36f8f48 with that folder
+as ``build/`` and its tracked files dated before the databases (their
+content is that of the run) should take ``make signoff`` on from detailed
+routing, since make then finds every earlier stage up to date; that was not
+tried. A machine without the folder runs it from the start.

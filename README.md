@@ -24,14 +24,15 @@ items).
 
 ## Status
 
-Not signed off. Release 1.5 (commit c80931a) changes the RTL and the
-constraints. The bench, coverage and mutants pass on it, CI passed on a
-clean clone of it, and `signoff run --early` on its placed database leaves
-only the item below open. Its `make signoff` run, on a fresh clone with an
-empty `build/`, reached the detailed route and was stopped in the router's
-second round, so release 1.5 has no sign-off verdict yet (record "Release
-1.5"). The last verdict is
-release 1.4's SIGNOFF PASS, on the earlier RTL.
+Not signed off. Release 1.5 (commit 36f8f48, with the RTL, constraints
+and flow of commit c80931a) changes the RTL and the constraints. The bench,
+coverage and mutants pass on it, CI passed on a clean clone of it, and
+`signoff run --early` on its placed database leaves only the item below
+open. Two `make signoff` runs, each on a fresh clone with an empty
+`build/`, reached detailed routing and were stopped there, since neither
+could end in the time left to land (record "Release 1.5"). Release 1.5 has
+no sign-off verdict yet. The last verdict is release 1.4's SIGNOFF PASS, on
+the earlier RTL.
 
 Release 1.5 mends three faults of release 1.4 (record "Release 1.5: core
 reset at the ports, scan enable timed"). The six ready and valid outputs
@@ -137,7 +138,13 @@ crossing bounds in shift mode rest on that row's reason, and
 `make scan-enable-timing` only checks that every SE pin has a setup and a
 hold path from its own clock's copy (sign-off's slack items judge the
 slack); the tree step of release 1.5 put in 4,735 hold buffers where
-release 1.4's put in 1,410, which was not analysed; the spare cells wait on branches
+release 1.4's put in 1,410: over a third of them serve SRAM inputs, whose
+clock comes one gate after the registers', and three command-path gates
+clock 438 registers 75 to 100 ps after the mean, but release 1.4's tree was
+not rebuilt to compare (record "Release 1.5"); the global route's first
+hold repair kept one endpoint under its margin through about 2,800
+iterations in release 1.5's second run, while the design's worst setup
+slack stood at the setup margin, and took 1 h 40 min; the spare cells wait on branches
 `spare-cells` and `spare-trial`, at the cost of 4,231 hold buffers at the
 tree step; sizing, buffering and clock-pin moves inside the detailed
 route's own session, on its extracted wires, have not been tried; the
