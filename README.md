@@ -168,7 +168,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 | `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows, slew by taking the drivers of pins over the limit to SLVT where hold allows (after release 1.1; record "Release 1.1"), and a session of its own extracts and times the result (`flow/eco_extract.tcl`). No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
 | `make eco-route-trial` | Trial outside the flow (record "Rerouting ECO on the routed database"): on a copy of the routed database in `build/flow/eco_route_trial`, moves port registers' clock pins toward the registers' mean (`flow/eco_clock.tcl`), repairs slew, capacitance, setup and hold on the wires extracted in a session of their own (`flow/eco_extract.tcl`), routes the changed nets in incremental global and detailed routing (`flow/eco_route.tcl`), extracts again, and checks every other wire and cell against the routed database (`flow/eco_wires_check.tcl` with the list of the ECO's nets) |
 | `make views` | Abstract LEF and a Liberty view for each corner, each corner in a session of its own (ORFS do-generate_abstract) on the final constraints less `set_driving_cell`, so that the clock port's driver is not counted into every arc |
-| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own scripts, the latency runs among them; 3 h 21 min 17 s with `THREADS=14 SIGNOFF_CORES=12` for release 1.4 on an otherwise idle machine (3 h 22 min 9 s for release 1.3 with a trial at 4 threads beside it, 3 h 35 min 24 s for release 1.2 with trials beside it, 2 h 51 min 33 s for release 1.1 on an otherwise idle machine), outside CI |
+| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own scripts, the latency runs among them; 3 h 21 min 17 s with `THREADS=14 SIGNOFF_CORES=12` for release 1.4 on an otherwise idle machine; release 1.5's second run took 3 h 20 min from its start to the start of detailed routing, 2 h 20 min of it in the global route, and round 0 of the router took 52 min (3 h 22 min 9 s for release 1.3 with a trial at 4 threads beside it, 3 h 35 min 24 s for release 1.2 with trials beside it, 2 h 51 min 33 s for release 1.1 on an otherwise idle machine), outside CI |
 | `make handoff` | Hand-off views in `build/handoff/` from the finished database and `make views`: the GDS with filler and decap cells (the kit has no metal fill rules), the abstract LEF, Liberty at SS, TT and FF (each in a session of its own), the netlist with and without supply pins, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off), the constraints of each mode as the project reads them and written whole by OpenSTA. `scripts/handoff_check.sh` checks each view by its size and its first and last lines; `make handoff-check-bad` must fail. In the clean clone of release 1.3, after its `make signoff`, `make handoff` wrote and passed all 13 views in 4 min 22 s (record "Release 1.3"; release 1.2: 4 min 34 s); at release 1.0's commit it had stopped before the typical view, for a Makefile bug fixed in commit c74f953 |
 | `make scan-shift`, `make scan-enable-timing`, `make clock-report`, `make slvt-share`, `make bus-plan-slack`, `make bus-layers` | The project's own scripts: shift through every scan chain, a setup and a hold check from `scan_en` at every scan flop's SE pin under the shift constraints, clock insertion and skew, SLVT share, bus plan slack per segment, routed length per layer of each bus segment; each has a `-bad` target that must fail |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
