@@ -139,9 +139,24 @@ saved databases.
        the margin at the first repair, 98, 4 and none after it; setup
        +49.56 ps, hold +15.00 ps
    * - Detailed routing
-     - round 0 52 min 2 s (peak 36.6 GB); round 1 still running when this
-       record was written
+     - stopped at 21:01, 1 h 13 min in: round 0 52 min 2 s (peak
+       36.6 GB), round 1 at 20% after 16 min 9 s
      - 37,584 violations after round 0 (first run: 37,743)
+
+Round 1 ran at about 8 min for each tenth, so the route would have ended
+after 22:00 and the ECO, GDS, views, sign-off and own scripts about an
+hour later, past the time set for landing; the run was stopped. The ECO,
+the GDS, the views, the whole ``signoff run`` and the project's own scripts
+did not run. The cores then went to the CI check of this record's commit
+and to release 1.4's flow up to the tree step (section below).
+
+The picture (``runs/global-route-release-1.5-second.png``, from
+``scripts/write_def.tcl`` and ``scripts/layout_picture.py --no-power`` on
+this run's ``5_1_grt.odb``) shows the placed cells, the macro row and the
+pins; the global route's guides are not drawn.
+
+.. image:: global-route-release-1.5-second.png
+   :width: 100%
 
 The global route's first hold repair took about 1 h 40 min of the stage's
 2 h 20 min, for 2,916 endpoints (the first run's took 3,038 in a stage of

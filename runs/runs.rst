@@ -294,12 +294,12 @@ placement parasitics. Area is standard cells and macros.
 
    * - release 1.5, second run: make signoff on a clean checkout, 14 threads, stopped in detailed routing (record "Release 1.5")
      - 36f8f48 (RTL, constraints and flow of c80931a)
-     - global route with repair; detailed routing, round 1 running when this row was written
+     - global route with repair; detailed routing round 1 of the router (20%), stopped at 21:01
      - +49.56 (global route)
      - 0
      - +15.00 (global route)
      - 0
-     - 37,584 after round 0
+     - 37,584 after round 0, stopped in round 1
      - 1,439 registers with the branch margin; 4,735 hold buffers at the tree step; global route 2 h 20 min
 
    * - release 1.5, first run: make signoff on a clean checkout, 14 threads, stopped in detailed routing (record "Release 1.5")
