@@ -197,7 +197,7 @@ sessions, not in the tree):
   (flow/cts_post.tcl), and each SRAM input needs about 50 ps of hold, so
   the SRAM input paths start furthest short; the worst before the repair
   was -148.7 ps at ``waddr_in[0]`` of histogram bank 0.
-- Grouped by clock gate, three gates of the command path,
+- Grouped by clock gate (an ad hoc session), three gates of the command path,
   ``u_ingress.u_check_gate``, ``u_ingress.u_cbus_gate`` and
   ``u_cbus_station.u_gate`` (438 registers), clock their registers at 512
   to 538 ps, 75 to 100 ps after the mean; the other gates' registers lie
@@ -206,13 +206,40 @@ sessions, not in the tree):
   D, ``u_cbus_station.data_q[121]`` SI). Why the gate balance
   (flow/cts_balance.tcl) left them late was not read.
 
-Release 1.4's tree database no longer exists, and its tree step was not
-run again, so the same figures for it are not known: which of the three
-causes grew, and by how much, is open. Trial S of record "Release 1.3"
-showed the same swing on one flow (4,231 tree-step hold buffers against
-1,410) with a register skew of 173.5 ps at SS against 128.2 ps. The tree
-step comes out the same from the same placement: this run's tree step gave
-the first run's figures to the hundredth of a picosecond.
+Release 1.4's flow was run again up to the tree step (a clean clone of
+b1a0429, ``make cts THREADS=6``, beside the CI check, after the second run
+was stopped). Its placement read +40.38 ps, as release 1.4's, and its tree
+step's log gives release 1.4's figures (setup +5.65 ps, hold -17.19 ps
+after 1,410 hold buffers). The step had not written its database when this
+record was written, so the sessions above were not run on it. From the two
+logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step's hold repair
+     - Release 1.4 (b1a0429)
+     - Release 1.5 (36f8f48)
+   * - Endpoints under the 15 ps margin
+     - 4,355
+     - 5,220
+   * - Worst and total before the repair
+     - -116.6 ps, -90.0 ns (an SRAM write-data pin of store bank 1)
+     - -148.7 ps, -136.3 ns (an SRAM address pin of histogram bank 0)
+   * - Hold buffers and the area they add
+     - 1,410, +2.2%
+     - 4,735, +2.5%
+   * - Registers' mean clock arrival (the step's own lines)
+     - 507.3 ps after the second gate balance, 517.6 ps at the port-register
+       moves
+     - 459.0 ps and 469.8 ps
+
+So the area of the hold repair grew by a seventh, and the buffer count more
+than threefold: release 1.4's repair put in about three times the area for
+each buffer. Which cells each repair chose was not read. The tree of release
+1.5 reaches its registers about 48 ps sooner, with the SRAM clock pins one
+gate behind them, and its worst hold endpoint before the repair was 32 ps
+worse.
 
 The two runs' synthesis netlists differ in 488 lines, all in which
 histogram bank's name an equal net keeps (``ones_16`` and ``ones_32`` of
@@ -264,8 +291,8 @@ Not run
   views and the project's own scripts on the routed database of release
   1.5 (scan shift, clock report, SLVT share, bus plan, latency on the
   routed netlist).
-- Release 1.4's flow up to the tree step, to compare its tree with this
-  one's by the same sessions.
+- The three sessions of the tree-step section on release 1.4's tree
+  database, whose step had not ended.
 - A trace of the global route's first hold repair on
   ``u_completion.u_store.entry_word[22]``, to confirm why it took no buffer.
 

@@ -138,10 +138,11 @@ crossing bounds in shift mode rest on that row's reason, and
 `make scan-enable-timing` only checks that every SE pin has a setup and a
 hold path from its own clock's copy (sign-off's slack items judge the
 slack); the tree step of release 1.5 put in 4,735 hold buffers where
-release 1.4's put in 1,410: over a third of them serve SRAM inputs, whose
-clock comes one gate after the registers', and three command-path gates
-clock 438 registers 75 to 100 ps after the mean, but release 1.4's tree was
-not rebuilt to compare (record "Release 1.5"); the global route's first
+release 1.4's put in 1,410, though their area grew only from +2.2% to
++2.5% (release 1.4's repair chose cells of about three times the area);
+over a third of them serve SRAM inputs, whose clock comes one gate after
+the registers', and three command-path gates clock 438 registers 75 to 100
+ps after the mean (record "Release 1.5"); the global route's first
 hold repair kept one endpoint under its margin through about 2,800
 iterations in release 1.5's second run, while the design's worst setup
 slack stood at the setup margin, and took 1 h 40 min; the spare cells wait on branches
