@@ -270,6 +270,10 @@ Checks on the change
        +4,192.4 ps, hold +80.7 ps (ideal clocks)
    * - ``make scan-enable-timing-bad`` on the CI placement
      - fails as it must: 0 of 16,197 SE pins timed
+   * - ``.ci/run`` on a clean clone of 6af02fb (this record's documents
+       aside, the tree of the second run), empty HOME, with release 1.4's
+       flow at 6 threads beside it
+     - passed, exit 0, in 51 min 2 s
    * - ``signoff run --early`` again with signoff 1.6d, whose notes ask
        that every ``tool:`` row be tried again, on the first run's placed
        database (``-j 12``, 2 min 58 s)
