@@ -150,6 +150,23 @@ the GDS, the views, the whole ``signoff run`` and the project's own scripts
 did not run. The cores then went to the CI check of this record's commit
 and to release 1.4's flow up to the tree step (section below).
 
+Lines of the second run's global-route and detailed-route logs
+(``5_1_grt.log``, ``5_2_route.log``)::
+
+    [INFO RSZ-0046] Found 2916 endpoints with hold violations.
+        final |       5 |      28 |            0 |    +1.1% | -23.373 | -38.050 | u_completion.u_store.entry_word[22]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0046] Found 98 endpoints with hold violations.
+    [INFO RSZ-0046] Found 4 endpoints with hold violations.
+    Hold with the branch margin on 1439 clock pins:
+    worst slack min 15.00
+    Global route, after repair
+    worst slack max 49.56
+    worst slack min 15.00
+    Elapsed time: 2:20:05[h:]min:sec.
+    [INFO DRT-0199]   Number of violations = 37584.
+        Completing 20% with 37584 violations.
+
 The picture (``runs/global-route-release-1.5-second.png``, from
 ``scripts/write_def.tcl`` and ``scripts/layout_picture.py --no-power`` on
 this run's ``5_1_grt.odb``) shows the placed cells, the macro row and the
