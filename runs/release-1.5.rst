@@ -177,20 +177,44 @@ pins; the global route's guides are not drawn.
 
 The global route's first hold repair took about 1 h 40 min of the stage's
 2 h 20 min, for 2,916 endpoints (the first run's took 3,038 in a stage of
-70 min beside a CI check). From its 130th iteration to its end its worst
-endpoint stayed at -23.37 ps (with the branch margin's 20 ps of
-uncertainty): ``u_completion.u_store.entry_word[22]``'s scan input, whose
-path runs directly from the QN pin of ``u_feedthrough.out_data[21]``, a
-register of the feedthrough's output port. The repair ended on it with
-RSZ-0064 ("Unable to repair all hold checks within margin"), while the
-design's worst setup slack stood at +45.01 ps, on the 45 ps setup margin of
-the stage's repairs. In the resizer's source (RepairHold) a hold buffer is
-taken back when the design's worst setup slack falls and ends under the
-setup margin; that this held the endpoint back is reasoned from the source
-and was not traced. After the second setup repair (worst setup +49.56 ps)
-the second hold repair fixed it with one HB4xp67: a timing session on the
-stage's database (global-route parasitics, flow constraints, BC) reads
-+27.8 ps there without the branch margin.
+70 min beside a CI check). The resizer's "Iteration" column counts
+endpoints, not passes: in its source (RepairHold) one pass visits every
+endpoint under the margin, worst first, and the column steps once for each.
+So the repair made one pass over the 2,916 endpoints, at about 2 s each,
+and its total fell from -11,447.9 ps to -38.1 ps; it did not sit on one
+endpoint. From its 130th iteration to its end the worst endpoint stayed at
+-23.37 ps (with the branch margin's 20 ps of uncertainty):
+``u_completion.u_store.entry_word[22]``'s scan input, whose path runs
+directly from the QN pin of ``u_feedthrough.out_data[21]``, a register of
+the feedthrough's output port. The repair ended on it with RSZ-0064
+("Unable to repair all hold checks within margin"), while the design's
+worst setup slack stood at +45.01 ps, on the 45 ps setup margin of the
+stage's repairs. In the same source a hold buffer is taken back when the
+design's worst setup slack falls and ends under the setup margin; that
+this held the endpoint back is reasoned from the source and was not
+traced. After the second setup repair (worst setup +49.56 ps) the second
+hold repair fixed it with one HB4xp67: a timing session on the stage's
+database (global-route parasitics, flow constraints, BC) reads +27.8 ps
+there without the branch margin.
+
+The same source sets its count of inserted buffers to zero whenever it
+takes one back, which is why the log's "Buffers" column falls (from 121
+to 8 between iterations 120 and 130) and why the RSZ-0032 lines ("Inserted
+28 hold buffers") undercount, as release 1.4's record found by counting
+``hold*`` cells.
+
+Why an endpoint took about 2 s is not known. Two one-thread sessions on
+the stage's final database (``5_1_grt.odb``, global-route parasitics, flow
+constraints, WC and BC), run beside this record's detailed route, repaired
+hold to a margin of 30 ps, which put 13,598 endpoints under it: without the
+branch margin about 0.15 s an endpoint (2,520 in 6 min), and with it
+(1,402 registers at 20 ps of uncertainty, 14,831 endpoints) about 0.2 s
+(100 every 20 s). A sampled profile of the first (``perf record``) shows
+the global router's incremental route (``FastRouteCore::run`` and its
+overflow counts over the whole grid) beside the timer's arrival search.
+So neither the branch margin nor the global route's own incremental
+routing alone makes an endpoint cost 2 s; the flow ran at 14 threads on
+15 cores with one-thread sessions beside it, and the sessions ran at one.
 
 The tree step's hold repair
 ---------------------------

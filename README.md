@@ -143,9 +143,10 @@ release 1.4's put in 1,410, though their area grew only from +2.2% to
 over a third of them serve SRAM inputs, whose clock comes one gate after
 the registers', and three command-path gates clock 438 registers 75 to 100
 ps after the mean (record "Release 1.5"); the global route's first
-hold repair kept one endpoint under its margin through about 2,800
-iterations in release 1.5's second run, while the design's worst setup
-slack stood at the setup margin, and took 1 h 40 min; the spare cells wait on branches
+hold repair in release 1.5's second run took 1 h 40 min for one pass over
+2,916 endpoints, about 2 s each, where one-thread sessions on the stage's
+database repaired 0.15 to 0.2 s an endpoint; why is not known, and it
+decides whether a release run fits a session; the spare cells wait on branches
 `spare-cells` and `spare-trial`, at the cost of 4,231 hold buffers at the
 tree step; sizing, buffering and clock-pin moves inside the detailed
 route's own session, on its extracted wires, have not been tried; the
