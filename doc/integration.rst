@@ -559,9 +559,10 @@ Open items
 ----------
 
 Release 1.5 changes the reset handling at the ports and the control port,
-and times ``scan_en`` in shift mode. It has no sign-off verdict yet: both
-of its layout runs were stopped in detailed routing (record "Release
-1.5"). The last
+and times ``scan_en`` in shift mode. Its layout reads SIGNOFF FAIL: hold
+at FF misses by up to 5.68 ps on 8 paths from input ports
+(``drv_cpl_data[6]``, ``drv_cong_level[*]``), which the flow's ECO did not
+see (record "Release 1.5"). The last
 verdict, SIGNOFF PASS with 29 checks passed, is release 1.4's, on the
 earlier RTL and with ``scan_en`` held in both modes. One item of
 ``signoff/pending`` stays open by design: sign-off's constrained check

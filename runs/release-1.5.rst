@@ -212,9 +212,14 @@ branch margin about 0.15 s an endpoint (2,520 in 6 min), and with it
 (100 every 20 s). A sampled profile of the first (``perf record``) shows
 the global router's incremental route (``FastRouteCore::run`` and its
 overflow counts over the whole grid) beside the timer's arrival search.
-So neither the branch margin nor the global route's own incremental
-routing alone makes an endpoint cost 2 s; the flow ran at 14 threads on
-15 cores with one-thread sessions beside it, and the sessions ran at one.
+The second session again at 14 threads, beside the resumed run's
+one-thread ECO, took about 0.09 s an endpoint (3,340 in 5 min), and about
+0.14 s with two busy loops beside it (17 threads on 15 cores). So neither
+the branch margin, nor the global router's incremental routes, nor the
+thread count or an overloaded machine alone makes an endpoint cost 2 s.
+What these sessions do not repeat is the stage's own state: its global
+route built in the session, the first slew repair and its incremental
+route, and the setup repair, all before the hold repair.
 
 The tree step's hold repair
 ---------------------------
@@ -287,6 +292,108 @@ histogram bank's name an equal net keeps (``ones_16`` and ``ones_32`` of
 banks 0 to 2), so their databases differ in names; placement and tree
 gave the same figures, but the global routes came out 3,126 um apart.
 
+The resumed run
+---------------
+
+The second run's databases up to ``5_1_grt.odb`` were kept. A clone of
+36f8f48 took that folder as ``build/``, with its tracked files and the lock
+dated before the databases (their content is that of the run), so that
+``make signoff THREADS=14 SIGNOFF_CORES=12`` found every stage up to the
+global route up to date and began at detailed routing (23:25:55). Nothing
+else ran beside it but one-thread sessions (section above, and the session
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures at the end of the stage
+   * - Detailed routing
+     - 3 h 29 min 44 s (release 1.4: 1 h 33 min 5 s), 40.8 GB peak
+     - 37,584 / 3,202 / 2,023 / 13 / 0 violations by round (rounds of
+       60 min 36 s, 73 min 58 s, 43 min 5 s, 20 min 59 s and 1 min 7 s)
+   * - ECO, first try at 14 threads
+     - stopped by signal 11 in its extraction session (flow/eco_extract.tcl)
+     - the ECO itself had run: setup +13.35 ps, hold +0.58 ps in the
+       flow's own view, no swap
+   * - ECO, second try at 14 threads
+     - stopped by signal 11 in the ECO session (flow/eco.tcl), at its first
+       timing after extraction
+     -
+   * - ECO, ``make eco THREADS=1`` (03:27 to 03:41)
+     - about 14 min
+     - setup +13.35 ps, hold +0.58 ps, no swap; the wire check passed on
+       120,641 signal wires
+   * - Finish, GDS merge, views (``make signoff THREADS=14`` once more)
+     - report 8 min 28 s, merge 32 s, views about 4 min
+     -
+   * - ``signoff run -j 12 --record`` (from 03:57:40)
+     - slack at 789 s; the run had not ended when this record was written
+     - slack failed (below); lock, size, structure, design, placement,
+       grid, bench, equiv, crossings, coverage, macros, lvs, electrical,
+       parasitics, corners, power, rtl, gatesim, ir, drc, mutants and
+       routing passed
+
+Both crashes were in OpenSTA's threaded arrival search, while it seeded
+the input delays that count from a reference pin
+(``ArrivalVisitor::enqueueRefPinInputDelays``), with different frames
+below it (``dbNetwork::vertexId``, then ``dbModITerm::getParent``). The
+same ECO session had passed that point at 14 threads on the first try. It
+is taken as a race in the timer and was not traced; at one thread the ECO
+ran through. The remaining stages ran at 14 threads.
+
+Lines of the run's output::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Elapsed time: 3:29:44[h:]min:sec. CPU time: user 164378.80 sys 1378.19 (1317%). Peak memory: 40780840KB.
+    ECO applied: 0 threshold-voltage swaps
+    FAIL  slack        38 of 42 items passed, 789 s
+            fail hold/func/TT: -0.000482 ns (at least 0), drv_cong_level[50] to u_dispatch.g_drive[12].u_drive.congestion_q[2]$_SDFF_PP0_/D; 1 of 34079 endpoints miss, by 0.000482 ns in all
+            fail hold/func/FF: -0.005676 ns (at least 0), drv_cpl_data[6] to u_completion.stage0_tag[6]$_DFF_P_/D; 8 of 34079 endpoints miss, by 0.03089 ns in all
+            fail hold/shift/TT: -0.000482 ns (at least 0), drv_cong_level[50] to u_dispatch.g_drive[12].u_drive.congestion_q[2]$_SDFF_PP0_/D; 1 of 50274 endpoints miss, by 0.000482 ns in all
+            fail hold/shift/FF: -0.005676 ns (at least 0), drv_cpl_data[6] to u_completion.stage0_tag[6]$_DFF_P_/D; 8 of 50274 endpoints miss, by 0.03089 ns in all
+
+So release 1.5 is not signed off: hold misses at FF on 8 endpoints (worst
+-5.68 ps, -30.9 ps in all) and at TT on one (-0.48 ps), in both modes, all
+from input ports (``drv_cpl_data[6]`` and ``drv_cong_level[49]``,
+``[50]``, ``[59]``, ``[78]`` among the five worst) to the registers behind
+them. The layout picture of the final database is
+``runs/routed-release-1.5.png`` (``scripts/write_def.tcl`` and
+``scripts/layout_picture.py`` on ``6_final.odb``).
+
+.. image:: routed-release-1.5.png
+   :width: 100%
+
+Why the ECO did not see them
+----------------------------
+
+The port budgets count from the register whose clock arrives nearest the
+mean (``at_mean_arrival`` in the common constraints), and the register is
+chosen when the constraints are read. Sign-off reads them at each corner
+alone, with the routed parasitics in: at FF it counts from
+``u_completion.u_masks.groups[57].entries[15].entry[1]``, whose clock
+arrives at 234.3 ps. flow/eco.tcl reads the flow constraints once, before
+it extracts the wires, so its view counts from
+``u_completion.u_masks.groups[0].entries[11].entry[0]`` (the register
+that the final constraints, ``6_final.sdc``, also name), whose clock
+arrives at 240.6 ps at FF: 6.3 ps later, which is the gap between the
+ECO's +0.58 ps and sign-off's -5.68 ps. Two one-thread sessions on the
+final database and SPEF (functional constraints, read again once the SPEF
+is in, as ``scripts/timing_session.tcl`` does) gave -5.68 ps on
+``drv_cpl_data[6]`` with FF alone, and -5.55 ps at FF with both corners
+loaded, where the constraints count from
+``u_ingress.input_data[23]``. The path itself: the port, a hold buffer
+(``hold20405``, BUFx2) and a wire buffer (``wire5516``, BUFx10) to
+``u_completion.stage0_tag[6]``, whose clock arrives at 291.8 ps at FF,
+57 ps after the reference.
+
+The mend is in the ECO's view: read the constraints again after the
+extraction, and judge hold at FF with that corner alone, as sign-off
+does. The input paths have their 590 ps budget against a 1,176 ps
+period, so slower threshold-voltage versions of their buffers fit without
+new routing. That mend and the run after it were not made.
+
 Checks on the change
 --------------------
 
@@ -332,21 +439,16 @@ not taken.
 Not run
 -------
 
-- The routed database, ECO, GDS, the whole ``signoff run``, the hand-off
-  views and the project's own scripts on the routed database of release
-  1.5 (scan shift, clock report, SLVT share, bus plan, latency on the
-  routed netlist).
+- The end of the resumed run's ``signoff run`` (clocks, constrained and
+  the checks after them) and the project's own scripts on the routed
+  database: they had not ended when this record was written, and the
+  run was stopped with the session. Sign-off's verdict is SIGNOFF FAIL
+  in any case, on its slack check.
+- ``make handoff`` on the release.
+- The ECO mend above, and a run after it.
 - The three sessions of the tree-step section on release 1.4's tree
   database, whose step had not ended.
 - A trace of the global route's first hold repair on
-  ``u_completion.u_store.entry_word[22]``, to confirm why it took no buffer.
-
-Resuming
---------
-
-The second run's databases up to ``5_1_grt.odb`` stay under
-/var/cache/mikkeli-fde/release7-build. A clone of 36f8f48 with that folder
-as ``build/`` and its tracked files dated before the databases (their
-content is that of the run) should take ``make signoff`` on from detailed
-routing, since make then finds every earlier stage up to date; that was not
-tried. A machine without the folder runs it from the start.
+  ``u_completion.u_store.entry_word[22]``, to confirm why it took no buffer,
+  and a session that repeats the stage's own global routes before its
+  hold repair, to find why each endpoint took about 2 s there.

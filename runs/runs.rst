@@ -292,6 +292,16 @@ placement parasitics. Area is standard cells and macros.
      - 0 after round 6; deck clean
      - 15,953.4 cells (sign-off)
 
+   * - release 1.5, second run resumed from its global route: make signoff, 14 threads (ECO at 1 thread) (record "Release 1.5")
+     - 36f8f48 (RTL, constraints and flow of c80931a)
+     - GDS, views, sign-off run up to its slack check and 22 passed checks (SIGNOFF FAIL on slack); own scripts not ended
+     - +13.35 (ECO's view, extracted)
+     - 0
+     - -5.68 at FF, -0.48 at TT (sign-off, 8 and 1 input-port endpoints); +0.58 in the ECO's view
+     - 0
+     - 0 after round 4; deck clean
+     - detailed routing 3 h 29 min 44 s
+
    * - release 1.5, second run: make signoff on a clean checkout, 14 threads, stopped in detailed routing (record "Release 1.5")
      - 36f8f48 (RTL, constraints and flow of c80931a)
      - global route with repair; detailed routing round 1 of the router (20%), stopped at 21:01

@@ -25,14 +25,20 @@ items).
 ## Status
 
 Not signed off. Release 1.5 (commit 36f8f48, with the RTL, constraints
-and flow of commit c80931a) changes the RTL and the constraints. The bench,
-coverage and mutants pass on it, CI passed on a clean clone of it, and
-`signoff run --early` on its placed database leaves only the item below
-open. Two `make signoff` runs, each on a fresh clone with an empty
-`build/`, reached detailed routing and were stopped there, since neither
-could end in the time left to land (record "Release 1.5"). Release 1.5 has
-no sign-off verdict yet. The last verdict is release 1.4's SIGNOFF PASS, on
-the earlier RTL.
+and flow of commit c80931a) changes the RTL and the constraints. Its
+`make signoff` run (the second run's databases up to the global route,
+then detailed routing, ECO, GDS, views and `signoff run`) reads SIGNOFF
+FAIL on slack: hold at FF misses on 8 endpoints (worst -5.68 ps, -30.9 ps
+in all) and at TT on one (-0.48 ps), in both modes, all on paths from
+input ports (`drv_cpl_data[6]`, `drv_cong_level[*]`) to the registers
+behind them. The ECO's own view read +0.58 ps there, since it reads the
+constraints before the extraction and so counts the port budgets from a
+register whose clock arrives 6.3 ps later at FF than the one sign-off
+counts from (record "Release 1.5", section Why the ECO did not see
+them). The other 22 checks that had ended passed; the rest of the run and
+the project's own scripts had not ended when the record was written. The
+last verdict that passed is release 1.4's SIGNOFF PASS, on the earlier
+RTL.
 
 Release 1.5 mends three faults of release 1.4 (record "Release 1.5: core
 reset at the ports, scan enable timed"). The six ready and valid outputs
@@ -131,7 +137,11 @@ tree net (with the spare cells' placement it put 29 pins on one net, and
 14 clock pins went over the slew limit); the project's clock report counts 1,158
 port registers where sign-off counts 1,172; the routed-database ECO's only
 hold move takes SLVT cells on a failing path back to LVT, so hold rests on
-the global route's margins, and the 12 ps branch margin comes from the
+the global route's margins; the ECO's view reads the constraints before
+its extraction, so its port budgets count from another register than
+sign-off's (6.3 ps later at FF in release 1.5, which hid 8 hold misses);
+the ECO's sessions crashed twice at 14 threads in the timer's threaded
+arrival search (release 1.5), and the 12 ps branch margin comes from the
 losses of one routed run (release 1.3); sign-off's constrained check is
 open on the false copies of the `scan_en` budget (a tool row), so its
 crossing bounds in shift mode rest on that row's reason, and
@@ -170,7 +180,7 @@ command, which is the project's sign-off and is needed for `make bench` and
 | `make eco` | Timing ECO on the routed database (`flow/eco.tcl`): threshold-voltage swaps only (LVT and SLVT versions of a cell share size and pin shapes), timed on the extracted wires; setup by `repair_timing` with the swap move alone, hold by taking SLVT cells on failing hold paths back to LVT where setup allows, slew by taking the drivers of pins over the limit to SLVT where hold allows (after release 1.1; record "Release 1.1"), and a session of its own extracts and times the result (`flow/eco_extract.tcl`). No net is routed again: the swaps are made on the routed database in a session of its own (`flow/eco_apply.tcl`), a change of footprint stops the stage (`make eco-footprint-check` tests that check), and every wire must compare equal to the routed database's (`flow/eco_wires_check.tcl`; `make eco-wires-check-bad` must fail). `make finish ECO=0` finishes without it |
 | `make eco-route-trial` | Trial outside the flow (record "Rerouting ECO on the routed database"): on a copy of the routed database in `build/flow/eco_route_trial`, moves port registers' clock pins toward the registers' mean (`flow/eco_clock.tcl`), repairs slew, capacitance, setup and hold on the wires extracted in a session of their own (`flow/eco_extract.tcl`), routes the changed nets in incremental global and detailed routing (`flow/eco_route.tcl`), extracts again, and checks every other wire and cell against the routed database (`flow/eco_wires_check.tcl` with the list of the ECO's nets) |
 | `make views` | Abstract LEF and a Liberty view for each corner, each corner in a session of its own (ORFS do-generate_abstract) on the final constraints less `set_driving_cell`, so that the clock port's driver is not counted into every arc |
-| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own scripts, the latency runs among them; 3 h 21 min 17 s with `THREADS=14 SIGNOFF_CORES=12` for release 1.4 on an otherwise idle machine; release 1.5's second run took 3 h 20 min from its start to the start of detailed routing, 2 h 20 min of it in the global route, and round 0 of the router took 52 min (3 h 22 min 9 s for release 1.3 with a trial at 4 threads beside it, 3 h 35 min 24 s for release 1.2 with trials beside it, 2 h 51 min 33 s for release 1.1 on an otherwise idle machine), outside CI |
+| `make signoff` | Rebuilds the block to GDS and views, runs the whole `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own scripts, the latency runs among them; 3 h 21 min 17 s with `THREADS=14 SIGNOFF_CORES=12` for release 1.4 on an otherwise idle machine; release 1.5's second run took 3 h 20 min from its start to the start of detailed routing, 2 h 20 min of it in the global route, and detailed routing, resumed from its global-route database, took 3 h 29 min 44 s; its ECO crashed twice at 14 threads (signal 11 in the timer) and ran at 1 thread (3 h 22 min 9 s for release 1.3 with a trial at 4 threads beside it, 3 h 35 min 24 s for release 1.2 with trials beside it, 2 h 51 min 33 s for release 1.1 on an otherwise idle machine), outside CI |
 | `make handoff` | Hand-off views in `build/handoff/` from the finished database and `make views`: the GDS with filler and decap cells (the kit has no metal fill rules), the abstract LEF, Liberty at SS, TT and FF (each in a session of its own), the netlist with and without supply pins, the SPEF (the kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off), the constraints of each mode as the project reads them and written whole by OpenSTA. `scripts/handoff_check.sh` checks each view by its size and its first and last lines; `make handoff-check-bad` must fail. In the clean clone of release 1.3, after its `make signoff`, `make handoff` wrote and passed all 13 views in 4 min 22 s (record "Release 1.3"; release 1.2: 4 min 34 s); at release 1.0's commit it had stopped before the typical view, for a Makefile bug fixed in commit c74f953 |
 | `make scan-shift`, `make scan-enable-timing`, `make clock-report`, `make slvt-share`, `make bus-plan-slack`, `make bus-layers` | The project's own scripts: shift through every scan chain, a setup and a hold check from `scan_en` at every scan flop's SE pin under the shift constraints, clock insertion and skew, SLVT share, bus plan slack per segment, routed length per layer of each bus segment; each has a `-bad` target that must fail |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
