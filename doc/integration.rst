@@ -562,7 +562,8 @@ Release 1.5 changes the reset handling at the ports and the control port,
 and times ``scan_en`` in shift mode. Its layout reads SIGNOFF FAIL: hold
 at FF misses by up to 5.68 ps on 8 paths from input ports
 (``drv_cpl_data[6]``, ``drv_cong_level[*]``), which the flow's ECO did not
-see (record "Release 1.5"). The last
+see, and port skew on 5 ingress registers up to 77.7 ps at SS against
+58.8 ps (record "Release 1.5"). The last
 verdict, SIGNOFF PASS with 29 checks passed, is release 1.4's, on the
 earlier RTL and with ``scan_en`` held in both modes. One item of
 ``signoff/pending`` stays open by design: sign-off's constrained check

@@ -329,11 +329,10 @@ below).
      - report 8 min 28 s, merge 32 s, views about 4 min
      -
    * - ``signoff run -j 12 --record`` (from 03:57:40)
-     - slack at 789 s; the run had not ended when this record was written
-     - slack failed (below); lock, size, structure, design, placement,
-       grid, bench, equiv, crossings, coverage, macros, lvs, electrical,
-       parasitics, corners, power, rtl, gatesim, ir, drc, mutants and
-       routing passed
+     - 3,048 s, clocks and sdc the last to end
+     - SIGNOFF FAIL: 26 passed; slack and clocks failed (below);
+       constrained open only on its pending tool row; figures written to
+       ``runs/signoff.csv``
 
 Both crashes were in OpenSTA's threaded arrival search, while it seeded
 the input delays that count from a reference pin
@@ -353,6 +352,23 @@ Lines of the run's output::
             fail hold/func/FF: -0.005676 ns (at least 0), drv_cpl_data[6] to u_completion.stage0_tag[6]$_DFF_P_/D; 8 of 34079 endpoints miss, by 0.03089 ns in all
             fail hold/shift/TT: -0.000482 ns (at least 0), drv_cong_level[50] to u_dispatch.g_drive[12].u_drive.congestion_q[2]$_SDFF_PP0_/D; 1 of 50274 endpoints miss, by 0.000482 ns in all
             fail hold/shift/FF: -0.005676 ns (at least 0), drv_cpl_data[6] to u_completion.stage0_tag[6]$_DFF_P_/D; 8 of 50274 endpoints miss, by 0.03089 ns in all
+
+Later lines of the same run::
+
+    OPEN  constrained  18 of 19 items passed, 3045 s
+    FAIL  clocks       13 of 16 items passed, 3046 s
+            fail port_skew/func/SS/clk: 0.077674 ns (at most 0.0588), u_ingress.check_data[11]$_DFF_P_/CLK at 0.4973, mean 0.4196; 5 of 1173 port registers over
+            fail port_skew/func/TT/clk: 0.072963 ns (at most 0.0588), u_ingress.cbus_word[27]$_DFF_P_/CLK at 0.3848, mean 0.3119; 5 of 1173 port registers over
+            fail port_skew/func/FF/clk: 0.071591 ns (at most 0.0588), u_ingress.cbus_word[27]$_DFF_P_/CLK at 0.3227, mean 0.2511; 5 of 1173 port registers over
+    SIGNOFF FAIL mikkeli_fde (not signed off): 26 passed; failed: slack, clocks; open: constrained; not applicable: frozen, antenna, rebuilt, levels, record
+    FOUR-STATE PASS
+
+The port-skew misses are on the ingress registers behind two of the three
+late command-path gates of the tree-step section (``u_ingress.check_data``
+and ``u_ingress.cbus_word``): 5 of 1,173 port registers arrive up to
+77.7 ps after the mean at SS, against a limit of 58.8 ps. So the late
+gates that the tree step left are a sign-off miss, not only a cost in
+hold buffers.
 
 So release 1.5 is not signed off: hold misses at FF on 8 endpoints (worst
 -5.68 ps, -30.9 ps in all) and at TT on one (-0.48 ps), in both modes, all
@@ -439,11 +455,10 @@ not taken.
 Not run
 -------
 
-- The end of the resumed run's ``signoff run`` (clocks, constrained and
-  the checks after them) and the project's own scripts on the routed
-  database: they had not ended when this record was written, and the
-  run was stopped with the session. Sign-off's verdict is SIGNOFF FAIL
-  in any case, on its slack check.
+- The project's own scripts after the four-state run (scan shift, scan
+  enable timing, clock report, SLVT share, bus plan, bus layers,
+  floorplan check, latency): they had not ended when this record was
+  written, and the run was stopped with the session.
 - ``make handoff`` on the release.
 - The ECO mend above, and a run after it.
 - The three sessions of the tree-step section on release 1.4's tree

@@ -294,7 +294,7 @@ placement parasitics. Area is standard cells and macros.
 
    * - release 1.5, second run resumed from its global route: make signoff, 14 threads (ECO at 1 thread) (record "Release 1.5")
      - 36f8f48 (RTL, constraints and flow of c80931a)
-     - GDS, views, sign-off run up to its slack check and 22 passed checks (SIGNOFF FAIL on slack); own scripts not ended
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 26 passed; fails: hold at FF and TT on input ports, port skew on 5 registers; constrained open on its tool row); own scripts after four-state not ended
      - +13.35 (ECO's view, extracted)
      - 0
      - -5.68 at FF, -0.48 at TT (sign-off, 8 and 1 input-port endpoints); +0.58 in the ECO's view

@@ -28,15 +28,17 @@ Not signed off. Release 1.5 (commit 36f8f48, with the RTL, constraints
 and flow of commit c80931a) changes the RTL and the constraints. Its
 `make signoff` run (the second run's databases up to the global route,
 then detailed routing, ECO, GDS, views and `signoff run`) reads SIGNOFF
-FAIL on slack: hold at FF misses on 8 endpoints (worst -5.68 ps, -30.9 ps
+FAIL, 26 checks passed, failed on slack and clocks. The clocks check fails on port skew: 5 of
+1,173 port registers behind two late ingress clock gates arrive up to 77.7 ps after the mean at SS,
+against 58.8 ps. The slack check fails on hold: hold at FF misses on 8 endpoints (worst -5.68 ps, -30.9 ps
 in all) and at TT on one (-0.48 ps), in both modes, all on paths from
 input ports (`drv_cpl_data[6]`, `drv_cong_level[*]`) to the registers
 behind them. The ECO's own view read +0.58 ps there, since it reads the
 constraints before the extraction and so counts the port budgets from a
 register whose clock arrives 6.3 ps later at FF than the one sign-off
 counts from (record "Release 1.5", section Why the ECO did not see
-them). The other 22 checks that had ended passed; the rest of the run and
-the project's own scripts had not ended when the record was written. The
+them). Constrained is open only on its pending tool row. The project's own
+scripts after the four-state run had not ended when the record was written. The
 last verdict that passed is release 1.4's SIGNOFF PASS, on the earlier
 RTL.
 
