@@ -363,6 +363,16 @@ Later lines of the same run::
     SIGNOFF FAIL mikkeli_fde (not signed off): 26 passed; failed: slack, clocks; open: constrained; not applicable: frozen, antenna, rebuilt, levels, record
     FOUR-STATE PASS
 
+The project's own scripts that ended in the same command: the four-state
+run passed, the scan shift passed through all 17 chains (1,004 to 1,017
+flops on ``clk``, 68 on ``mgmt_clk``), and ``make scan-enable-timing``
+found setup and hold timed at all 16,197 SE pins, with setup +4,087.1 ps
+and hold -0.8 ps over WC and BC loaded together. Sign-off's shift mode
+counts the same 8 hold misses as its functional mode, none of them at an
+SE pin; the script's -0.8 ps comes from a session with both corners
+loaded, whose budgets count from another register (section below), and
+the script checks that every pin is timed, not its slack.
+
 The port-skew misses are on the ingress registers behind two of the three
 late command-path gates of the tree-step section (``u_ingress.check_data``
 and ``u_ingress.cbus_word``): 5 of 1,173 port registers arrive up to
@@ -455,10 +465,10 @@ not taken.
 Not run
 -------
 
-- The project's own scripts after the four-state run (scan shift, scan
-  enable timing, clock report, SLVT share, bus plan, bus layers,
-  floorplan check, latency): they had not ended when this record was
-  written, and the run was stopped with the session.
+- The project's own scripts after the scan enable timing (clock report,
+  SLVT share, bus plan, bus layers, floorplan check, latency on the RTL and
+  the routed netlist): they had not ended when this record was written,
+  and the run was stopped with the session.
 - ``make handoff`` on the release.
 - The ECO mend above, and a run after it.
 - The three sessions of the tree-step section on release 1.4's tree

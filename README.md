@@ -37,8 +37,10 @@ behind them. The ECO's own view read +0.58 ps there, since it reads the
 constraints before the extraction and so counts the port budgets from a
 register whose clock arrives 6.3 ps later at FF than the one sign-off
 counts from (record "Release 1.5", section Why the ECO did not see
-them). Constrained is open only on its pending tool row. The project's own
-scripts after the four-state run had not ended when the record was written. The
+them). Constrained is open only on its pending tool row. Of the project's own
+scripts, the four-state run, the scan shift and the scan enable timing passed (the last
+read -0.8 ps of hold at an SE pin with both corners loaded); the rest had not ended when the
+record was written. The
 last verdict that passed is release 1.4's SIGNOFF PASS, on the earlier
 RTL.
 
