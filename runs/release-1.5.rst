@@ -364,7 +364,7 @@ Later lines of the same run::
     FOUR-STATE PASS
 
 The project's own scripts that ended in the same command: the four-state
-run passed, the scan shift passed through all 17 chains (1,004 to 1,017
+run passed, the scan shift passed through all 17 chains (1,001 to 1,017
 flops on ``clk``, 68 on ``mgmt_clk``), and ``make scan-enable-timing``
 found setup and hold timed at all 16,197 SE pins, with setup +4,087.1 ps
 and hold -0.8 ps over WC and BC loaded together. Sign-off's shift mode
