@@ -373,6 +373,15 @@ SE pin; the script's -0.8 ps comes from a session with both corners
 loaded, whose budgets count from another register (section below), and
 the script checks that every pin is timed, not its slack.
 
+Later in the same command, the clock report read the ``clk`` port
+registers from -30.3 to +20.8 ps against the mean at the first corner and
+-17.1 to +22.4 ps at the second (1,158 registers, where sign-off counts
+1,173), so it did not see the five registers that fail sign-off's port
+skew; the SLVT share was within its 35% bound; the bus plan slack failed
+on the same input paths as sign-off (``FAIL drive completion, pins to
+input: hold slack -5.6 ps at BC`` and ``FAIL congestion, pins to drives:
+hold slack -5.1 ps at BC``).
+
 The port-skew misses are on the ingress registers behind two of the three
 late command-path gates of the tree-step section (``u_ingress.check_data``
 and ``u_ingress.cbus_word``): 5 of 1,173 port registers arrive up to
@@ -465,10 +474,9 @@ not taken.
 Not run
 -------
 
-- The project's own scripts after the scan enable timing (clock report,
-  SLVT share, bus plan, bus layers, floorplan check, latency on the RTL and
-  the routed netlist): they had not ended when this record was written,
-  and the run was stopped with the session.
+- The project's own scripts after the bus plan (bus layers, floorplan
+  check, latency on the RTL and the routed netlist): they had not ended
+  when this record was written, and the run was stopped with the session.
 - ``make handoff`` on the release.
 - The ECO mend above, and a run after it.
 - The three sessions of the tree-step section on release 1.4's tree

@@ -39,8 +39,10 @@ register whose clock arrives 6.3 ps later at FF than the one sign-off
 counts from (record "Release 1.5", section Why the ECO did not see
 them). Constrained is open only on its pending tool row. Of the project's own
 scripts, the four-state run, the scan shift and the scan enable timing passed (the last
-read -0.8 ps of hold at an SE pin with both corners loaded); the rest had not ended when the
-record was written. The
+read -0.8 ps of hold at an SE pin with both corners loaded); the clock report read the port registers within
++22.4 ps of the mean, since it counts 1,158 of sign-off's 1,173 and misses the five late ones; the
+bus plan slack failed on the same input-port hold paths; the rest had not ended when the record
+was written. The
 last verdict that passed is release 1.4's SIGNOFF PASS, on the earlier
 RTL.
 
