@@ -37,7 +37,7 @@ behind them. The ECO's own view read +0.58 ps there, since it reads the
 constraints before the extraction and so counts the port budgets from a
 register whose clock arrives 6.3 ps later at FF than the one sign-off
 counts from (record "Release 1.5", section Why the ECO did not see
-them). Constrained is open only on its pending tool row. Of the project's own
+them). Both misses stand in `signoff/pending` with their figures, and constrained is open only on its pending tool row. Of the project's own
 scripts, the four-state run, the scan shift and the scan enable timing passed (the last
 read -0.8 ps of hold at an SE pin with both corners loaded); the clock report read the port registers within
 +22.4 ps of the mean, since it counts 1,158 of sign-off's 1,173 and misses the five late ones; the
@@ -100,7 +100,8 @@ fc0d724 (record "Release 1.5").
 ## Targets and results
 
 The figures below are those of release 1.4, on the RTL and constraints before
-release 1.5's change. Every figure in the table comes from the release 1.4 run (commit b1a0429,
+release 1.5's change; release 1.5's sign-off figures (commit 36f8f48) are in the status above,
+in `runs/signoff.csv` and in record "Release 1.5". Every figure in the table comes from the release 1.4 run (commit b1a0429,
 `make signoff` on a clean checkout, record "Release 1.4"): the flow's
 stage logs for placement, tree and global routing, the `signoff run` of
 that command for the routed rows, bench, coverage and mutants, and the project's own
