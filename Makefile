@@ -50,12 +50,15 @@ route: cts
 eco: route
 	$(MAKE) --no-print-directory $(FLOW)/5_4_eco.odb
 
+# The ECO's sessions run at ECO_THREADS: on release 1.5 they stopped twice at 14 threads with a
+# segmentation fault in the timer's threaded arrival search, and ran through at one (record "Release 1.5")
+ECO_THREADS ?= 1
 $(FLOW)/5_4_eco.odb: $(FLOW)/5_3_fillcell.odb flow/eco.tcl flow/eco_footprint.tcl flow/eco_apply.tcl flow/eco_wires_check.tcl \
 	    flow/eco_extract.tcl
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
+	$(ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	ECO_BEFORE=$(FLOW)/5_3_fillcell.odb ECO_AFTER=$(FLOW)/5_4_eco.odb $(OPENROAD) flow/eco_wires_check.tcl
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after ECO_ODB=5_4_eco.odb \
+	$(ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after ECO_ODB=5_4_eco.odb \
 	    ECO_SPEF=$(abspath $(FLOW))/5_4_eco_after.spef
 	cp $(FLOW)/5_4_eco.odb $(FLOW)/5_route.odb
 	cp $(FLOW)/5_4_eco.sdc $(FLOW)/5_route.sdc

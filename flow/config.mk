@@ -184,6 +184,8 @@ export GRT_HOLD_MARGIN ?= 15
 # 10,210 under it (trial K).
 export GRT_BRANCH_HOLD_MARGIN ?= 12
 export GRT_SETUP_ITERATIONS ?= 3000
+# Rip-up and reroute rounds of the incremental global routes inside the repairs (flow/grt_post.tcl)
+export GRT_REPAIR_CONGESTION_ITERATIONS ?= 3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Capacity taken off each layer for global routing (flow/grt_layers.tcl), in place of the platform's 0.25
 # on every layer, set only for global routing so that placement keeps the platform's figure

@@ -32,10 +32,19 @@ catch {unset_case_analysis [get_ports scan_en]}
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# when they are read, so they are read again once the routed wires are in, and the wires annotated
+# again after them (OpenSTA times a load set after the parasitics wrongly until they are read again).
+# Read before the extraction, they counted from a register whose clock came 6.3 ps later at FF than
+# the one sign-off counts from, and the ECO read +0.58 ps of hold where sign-off read -5.68 ps (record
+# "Release 1.5").
 proc routed_parasitics {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/$name.spef
     write_spef $spef
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+    uplevel #0 [list source $::env(FLOW_SDC)]
+    set_propagated_clock [all_clocks]
     foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 }
 

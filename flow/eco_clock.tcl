@@ -65,14 +65,17 @@ proc eco_mean {arrivals} {
     expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / double([dict size $arrivals])}
 }
 
-# Registers on port paths: reached from a functional input, or reaching a functional output, through
-# combinational cells only (traced in the netlist), among the registers in arrivals
+# Registers on port paths: reached from a functional input or a scan input, or reaching a functional
+# output or a scan output, through combinational cells only (traced in the netlist), among the registers
+# in arrivals. The scan ports carry budgets in the functional mode too, so sign-off counts each chain's
+# first and last flop among the port registers: on release 1.5 the five registers over its port skew
+# limit were chain ends behind two late ingress clock gates (record "Release 1.5").
 proc eco_port_registers {block arrivals} {
     set port_registers [dict create]
     set forward {}
     set backward {}
     foreach bterm [$block getBTerms] {
-        if {![regexp {^(cmd|hcpl|drv|ft)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        if {![regexp {^(cmd|hcpl|drv|ft)_|^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
         if {[$bterm getIoType] eq "INPUT"} { lappend forward [$bterm getNet] } else { lappend backward [$bterm getNet] }
     }
     set seen [dict create]

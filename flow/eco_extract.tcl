@@ -12,6 +12,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
+# The port budgets' reference register picked again on the routed wires (flow/eco.tcl, routed_parasitics)
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
 puts "\nExtracted: $::env(ECO_ODB)"
 report_tns
 report_wns

@@ -10,10 +10,14 @@
 # while the hold repairs run, and loses it before the stage writes its constraints. A pin's
 # uncertainty takes the place of its clock's (8 ps in the common constraints), so the pin gets the sum.
 # The branch of a clock pin is its nearest clock gate up the tree, or the root.
-# Paths from the scan_en port take the same margin. Its input delay counts from the register nearest the
-# mean arrival, and its tree reaches scan flops in every branch. On release 1.4's routed database the
-# flow's view, which leaves scan_en free, read -3.80 ps of hold at 14 of them, against the 15 ps that the
-# global route's repairs aim for.
+# Paths from every input port take the same margin. An input delay counts from the register nearest the
+# mean arrival, and sign-off picks that register again at each corner on the routed wires, while this
+# stage counts from the one that the tree step picked with both corners loaded on placement estimates.
+# On release 1.5 the routed register that sign-off picked at FF came 6.3 ps before the one that the ECO
+# counted from, and eight input-port paths (drv_cpl_data, drv_cong_level) that this stage had repaired to
+# its 15 ps missed hold at FF by up to 5.68 ps (record "Release 1.5"). The scan_en tree reaches scan
+# flops in every branch: on release 1.4's routed database the flow's view, which leaves scan_en free,
+# read -3.80 ps of hold at 14 of them.
 
 proc grt_clock_branch {iterm} {
     for {set hops 0} {$hops < 100} {incr hops} {
@@ -79,8 +83,8 @@ proc grt_branch_margin {margin} {
         if {$launch ne ""} {
             set from [grt_clock_branch [sta::sta_to_db_pin $launch]]
             if {$from eq $to} continue
-        } elseif {[get_full_name $start] eq "scan_en"} {
-            set from scan_en
+        } elseif {[llength [get_ports -quiet [get_full_name $start]]]} {
+            set from "input ports"
         } else {
             continue
         }
@@ -91,7 +95,7 @@ proc grt_branch_margin {margin} {
         lappend new $capture
     }
     puts "Branch hold margin: [llength $rows] hold endpoints within $window ps, [llength $new] more registers\
-        reached from another clock branch or from scan_en take [expr {$base + $margin}] ps of hold uncertainty\
+        reached from another clock branch or from an input port take [expr {$base + $margin}] ps of hold uncertainty\
         ([dict size $::grt_branch_pins] in all)"
     foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $branches] 0 39] {
         puts "  $count paths $pair"

@@ -12,6 +12,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Every change that a repair makes reroutes its nets at once (the resizer's incremental global route),
+# and the router then runs its rip-up and reroute rounds over the whole grid for as long as any overflow
+# is left, up to its congestion iterations, which every global_route call without that option sets to
+# 50. On release 1.5 the first hold repair here took about 2 s an endpoint (2,916 endpoints, 1 h 40 min),
+# where sessions on the stage's own final database took 0.09 to 0.2 s, and a profile of those showed
+# the router's incremental run beside the timer. The repairs therefore run with GRT_REPAIR_CONGESTION_
+# ITERATIONS rounds, and each incremental route that follows them (with the default rounds) reports
+# the overflow left (-verbose).
+proc grt_repair_iterations {} {
+    grt::set_congestion_iterations $::env(GRT_REPAIR_CONGESTION_ITERATIONS)
+}
 # Repair buffer trees that take a failing path the long way round are reported (flow/chain_remove.tcl).
 # They are taken out at the tree step; taken out here inside an incremental route, 59 buffers of two
 # ordinary fanout trees (under the bars now in force) stopped the router with GRT-0703.
@@ -21,10 +32,11 @@ chain_remove $::env(GRT_SETUP_MARGIN) 0
 # Slew, capacitance, setup over every failing endpoint, then hold. The incremental routes may end with a
 # little overflow, which detailed routing clears; mirroring here moved 43,248 cells and left the
 # incremental route congested, so it is left out.
+grt_repair_iterations
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Setup with its margin over every failing endpoint, then hold. Hold repair keeps the setup margin too:
 # without it, in a trial from the fourth pass's tree database, two hold buffers on the ft_in_valid port
@@ -32,6 +44,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # registers that needed them read +73 ps of hold.
 proc grt_timing_repair {} {
     estimate_parasitics -global_routing
+    grt_repair_iterations
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
         -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -46,14 +59,15 @@ grt_timing_repair
 # repair (on the fourth pass 113 pins ended over the slew limit, the worst of them already over here),
 # and setup and hold after it, since its buffers speed long wires up: in the same trial a wire buffer
 # that it added left a hold path at -15.3 ps.
+grt_repair_iterations
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_again.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_again.rpt
 grt_timing_repair
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Slew and hold twice more, since timing repair keeps only the slew limit and not the margin: in trial G
 # of record "Release 1.2" a hold buffer (HB4xp67) that drove 27 um of scan input wire ended at 344 ps,
@@ -61,16 +75,18 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # +15.0 to -9.1 ps, so hold is repaired after it.
 proc grt_slew_hold {round} {
     estimate_parasitics -global_routing
+    grt_repair_iterations
     repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew_$round.rpt
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew_$round.rpt
     estimate_parasitics -global_routing
     grt_branch_margin $::env(GRT_BRANCH_HOLD_MARGIN)
+    grt_repair_iterations
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold_$round.rpt
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold_$round.rpt
 }
 grt_slew_hold 1
 grt_slew_hold 2

@@ -139,6 +139,13 @@ proc stitch {block flops first_chain chains stretch_width core_x} {
         }
     }
 
+    # Clock arrival of each flop and their mean (all 0 before the tree)
+    set arrival_of [dict create]
+    foreach flop $flops {
+        dict set arrival_of [lindex $flop 2] [lindex $flop 4]
+    }
+    set mean [expr {[tcl::mathop::+ 0 {*}[dict values $arrival_of]] / double(max(1, [dict size $arrival_of]))}]
+
     for {set chain 0} {$chain < $chains} {incr chain} {
         set names {}
         foreach piece [lindex $legs [expr {2 * $chain}]] {
@@ -146,6 +153,34 @@ proc stitch {block flops first_chain chains stretch_width core_x} {
         }
         foreach piece [lreverse [lindex $legs [expr {2 * $chain + 1}]]] {
             lappend names {*}[leg_order $piece -1]
+        }
+        # The first and the last flop are port registers (scan_in and scan_out have budgets in the
+        # functional mode), held by sign-off within 5% of the period of the mean clock arrival. Ordered
+        # from the latest arrival to the earliest, the first piece would start on its latest leaf: on
+        # release 1.5 the chains began on ingress registers behind two late clock gates, up to 77.7 ps
+        # after the mean at SS. So each end takes the flop of its own piece whose arrival lies nearest
+        # the mean, and only the shift paths into and out of it go to a later clock.
+        set by_leaf [expr {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf}]
+        set first_count [expr {$by_leaf ? [llength [lindex $legs [expr {2 * $chain}] 0]] : 0}]
+        set last_count [expr {$by_leaf ? [llength [lindex $legs [expr {2 * $chain + 1}] 0]] : 0}]
+        if {$first_count > 1} {
+            set best 0
+            for {set i 1} {$i < $first_count} {incr i} {
+                if {abs([dict get $arrival_of [lindex $names $i]] - $mean)
+                    < abs([dict get $arrival_of [lindex $names $best]] - $mean)} { set best $i }
+            }
+            set names [linsert [lreplace $names $best $best] 0 [lindex $names $best]]
+        }
+        if {$last_count > 1} {
+            set best ""
+            for {set i [expr {[llength $names] - $last_count}]} {$i < [llength $names]} {incr i} {
+                if {[string match *stage1* [lindex $names $i]]} continue
+                if {$best eq "" || abs([dict get $arrival_of [lindex $names $i]] - $mean)
+                    < abs([dict get $arrival_of [lindex $names $best]] - $mean)} { set best $i }
+            }
+            if {$best ne ""} {
+                set names [concat [lreplace $names $best $best] [list [lindex $names $best]]]
+            }
         }
         if {[string match *stage1* [lindex $names end]]} {
             set names [linsert [lrange $names 0 end-1] end-1 [lindex $names end]]
@@ -175,8 +210,10 @@ proc stitch {block flops first_chain chains stretch_width core_x} {
         $buffer setLocation {*}[beside_port $block "scan_out\[$index\]"]
         $buffer setPlacementStatus PLACED
         set first [$block findInst [lindex $names 0]]
-        puts [format "Scan chain %d: %d flops, first at x %.1f um, last at x %.1f um" $index [llength $names] \
-            [expr {[lindex [$first getLocation] 0] / 1000.0}] [expr {[lindex [$last getLocation] 0] / 1000.0}]]
+        puts [format "Scan chain %d: %d flops, first at x %.1f um (%+.0f ps against the mean), last at x %.1f um (%+.0f ps)" \
+            $index [llength $names] [expr {[lindex [$first getLocation] 0] / 1000.0}] \
+            [expr {[dict get $arrival_of [lindex $names 0]] - $mean}] [expr {[lindex [$last getLocation] 0] / 1000.0}] \
+            [expr {[dict get $arrival_of [lindex $names end]] - $mean}]]
     }
 }
 

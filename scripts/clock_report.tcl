@@ -19,15 +19,18 @@ proc buffer_output {inst} {
 }
 
 # Port registers
-# The flops that a functional input reaches, or that reach an output, through combinational cells only
-# (macros, flops, latches and clock gates end the trace), as sign-off counts registers on port paths
+# The flops that a functional or scan input reaches, or that reach a functional or scan output, through
+# combinational cells only (macros, flops, latches and clock gates end the trace), as sign-off counts
+# registers on port paths: the scan ports have budgets in the functional mode too, so each chain's first
+# and last flop count (without them this report counted 1,158 port registers on release 1.5, sign-off
+# 1,173)
 proc sequential {inst} {
     expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG|ASYNC)} [[$inst getMaster] getName]]}
 }
 set port_registers {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    if {![regexp {^(cmd|hcpl|drv|ft|reg)_} $port] || [$bterm getNet] eq "NULL"} continue
+    if {![regexp {^(cmd|hcpl|drv|ft|reg)_|^scan_(in|out)\[} $port] || [$bterm getNet] eq "NULL"} continue
     set nets [list [$bterm getNet]]
     set seen [dict create]
     while {[llength $nets]} {
