@@ -838,7 +838,13 @@ Once the clock tree stands the chains are stitched again in the same bands,
 with the flops of each leaf next to each other and, within each piece, the
 leaves from the latest clock arrival to the earliest, so that a shift path
 goes to a flop clocked later than its source only where one piece meets the
-next. The synthesis of the current RTL has 16,197 scan flops, so a ``clk``
+next. Each chain then starts and ends on the flop of its first and last
+piece whose clock arrives nearest the mean: scan_in and scan_out carry
+budgets in the functional mode too, so these flops are port registers and
+must lie within the port window of the mean. Each leg's own order would
+start a chain on its first piece's latest leaf, which put release 1.5's
+chain ends behind two late ingress clock gates, up to 77.7 ps after the
+mean. The synthesis of the current RTL has 16,197 scan flops, so a ``clk``
 chain holds 999 to 1,015 flops and the ``mgmt_clk`` chain 68.
 
 ``scan_mode`` reaches every clock gate's test enable and the reset bypasses
@@ -1018,14 +1024,23 @@ Implementation rules
        repairs, chosen again before each one, since on release 1.3 such
        paths lost up to 21.8 ps between the global route and the routed
        wires and the others at most 13.9 ps (flow/grt_branch.tcl, record
-       "Release 1.4").
+       "Release 1.4"). Paths from input ports take the same 12 ps, since
+       their budgets count from the register nearest the mean clock
+       arrival, which sign-off picks again at each corner on the routed
+       wires (record "Release 1.5"). The stage reads the constraints again
+       on its global route, so that this register is picked on the global
+       route's clock arrivals rather than the tree step's placement
+       estimates (record "Release 1.6").
    * - Routed ECO
      - Threshold-voltage swaps only, between the LVT and SLVT versions of a
        cell, which have the same size and pin shapes in the kit: the routed
        wires stay on their pins and no net is routed again. Setup takes
        SLVT on failing paths; hold takes SLVT cells on failing hold paths
        back to LVT where their setup slack stays above 50 ps. A change of
-       footprint stops the stage (flow/eco.tcl). The swaps are made on
+       footprint stops the stage (flow/eco.tcl). The constraints are read
+       again once the extracted wires are in, so that the port budgets
+       count from the register nearest the routed mean arrival, as in
+       sign-off. The swaps are made on
        the routed database in a session with nothing else loaded
        (flow/eco_apply.tcl), since the timing session's extraction and
        global router rewrite the wires, and every wire must then compare
