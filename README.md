@@ -24,7 +24,18 @@ items).
 
 ## Status
 
-Not signed off. Release 1.5 (commit 36f8f48, with the RTL, constraints
+Not signed off. Release 1.6 (record "Release 1.6") lays release 1.5's RTL
+and constraints out again with flow changes for its two misses: scan chains
+start and end on flops near the mean clock arrival, input ports take the
+branch hold margin at the global route, and the ECO reads the constraints
+again on the routed wires. Its `make signoff` run (commit a82d8f5) reached
+`signoff run`. There, slack passed every setup and hold item in both modes
+and at every corner; its one failure was the stale hold row in
+`signoff/pending`, now removed. Clocks and the other long groups had not
+ended, so release 1.6 has no verdict yet. Commit 212e208 also reads the
+constraints again at the global route; that has not been through a run.
+
+Release 1.5 (below) was not signed off either. Release 1.5 (commit 36f8f48, with the RTL, constraints
 and flow of commit c80931a) changes the RTL and the constraints. Its
 `make signoff` run (the second run's databases up to the global route,
 then detailed routing, ECO, GDS, views and `signoff run`) reads SIGNOFF
