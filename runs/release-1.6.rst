@@ -122,3 +122,18 @@ Not run
 - The end of ``signoff run``, and the project's own scripts after it.
 - ``make handoff``.
 - A run of commit 212e208's global route to its end.
+
+Lines of the run's output::
+
+    Hold with the branch margin on 1460 clock pins:
+    worst slack min 15.01
+    worst slack min 15.01
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 51:51:35, elapsed time = 03:54:22, memory = 32743.56 (MB), peak = 39013.60 (MB)
+    ECO applied: 0 threshold-voltage swaps
+    PASS  lvs          7 of 7 items passed, 793 s
+    FAIL  slack        42 of 43 items passed, 859 s
+            fail pending/hold/*: nothing fails under the pending row mikkeli_fde:slack:hold/*: remove the row
+    PASS  gatesim      22 of 22 items passed, 1906 s
+
+No routed picture was made: the session ended while sign-off ran, so the picture is of the global-route database.
