@@ -177,6 +177,8 @@ export GRT_SLEW_MARGIN ?= 35
 # under the margin (at 15 the release 1.2 route had 923) and was stopped after 25 minutes of hold repair,
 # over 4,000 iterations, still at +3.8 ps on one endpoint; so the margin stays at 15.
 export GRT_HOLD_MARGIN ?= 15
+# Read the constraints again on the global route before its repairs (flow/grt_post.tcl): 1 or 0
+export GRT_REREAD_SDC ?= 0
 # More hold margin (ps) at the global route for registers that a hold path from another clock branch
 # reaches (flow/grt_branch.tcl): on release 1.3 such paths lost up to 21.8 ps once routed, and the rest
 # at most 13.9 ps. At 12, that database's global route had 709 such registers within 27 ps (FF, the

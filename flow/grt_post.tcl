@@ -12,12 +12,16 @@ estimate_parasitics -global_routing
 # On the global route of release 1.6's first run that register's clock came 18.5 ps at FF after the
 # one that sign-off's reading picks on the same wires (FF alone), so the input ports' hold read 18.5 ps
 # better here than sign-off's reading of the same database (8.54 ps at ft_in_data[151], record
-# "Release 1.6"). They are read again on the global route, and the parasitics estimated again after
-# them (OpenSTA times a load set after the parasitics wrongly until they are).
-set ::clock_tree_built 1
-catch {unset_case_analysis [get_ports scan_en]}
-source $::env(FLOW_SDC)
-estimate_parasitics -global_routing
+# "Release 1.6"). With GRT_REREAD_SDC = 1 they are read again on the global route, and the parasitics
+# estimated again after them (OpenSTA times a load set after the parasitics wrongly until they are).
+# Off by default: its only trial, at one thread from release 1.6's tree database, stopped with signal 11
+# after 2 h, and release 1.6's routed slack met every hold item without it.
+if {[info exists ::env(GRT_REREAD_SDC)] && $::env(GRT_REREAD_SDC) == 1} {
+  set ::clock_tree_built 1
+  catch {unset_case_analysis [get_ports scan_en]}
+  source $::env(FLOW_SDC)
+  estimate_parasitics -global_routing
+}
 puts "Global route, before repair"
 report_worst_slack -max
 report_worst_slack -min
