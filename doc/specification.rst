@@ -1027,10 +1027,12 @@ Implementation rules
        "Release 1.4"). Paths from input ports take the same 12 ps, since
        their budgets count from the register nearest the mean clock
        arrival, which sign-off picks again at each corner on the routed
-       wires (record "Release 1.5"). The stage reads the constraints again
-       on its global route, so that this register is picked on the global
-       route's clock arrivals rather than the tree step's placement
-       estimates (record "Release 1.6").
+       wires (record "Release 1.5"). The stage keeps the register that the
+       tree step picked on placement estimates; on release 1.6's global
+       route it came 18.5 ps at FF after the one that a fresh reading picks
+       (record "Release 1.6"). ``GRT_REREAD_SDC = 1`` reads the constraints
+       again on the global route; it is off, since its only trial stopped
+       with a crash.
    * - Routed ECO
      - Threshold-voltage swaps only, between the LVT and SLVT versions of a
        cell, which have the same size and pin shapes in the kit: the routed
