@@ -558,22 +558,16 @@ paths through them in both Liberty views, are therefore estimates.
 Open items
 ----------
 
-Release 1.5 changes the reset handling at the ports and the control port,
-and times ``scan_en`` in shift mode. Its layout reads SIGNOFF FAIL: hold
-at FF misses by up to 5.68 ps on 8 paths from input ports
-(``drv_cpl_data[6]``, ``drv_cong_level[*]``), which the flow's ECO did not
-see, and port skew on 5 ingress registers up to 77.7 ps at SS against
-58.8 ps (record "Release 1.5"). The last
-verdict, SIGNOFF PASS with 29 checks passed, is release 1.4's, on the
-earlier RTL and with ``scan_en`` held in both modes. One item of
-``signoff/pending`` stays open by design: sign-off's constrained check
+Release 1.7 is the layout of the current RTL and constraints (record
+"Release 1.7: make signoff from an empty build"). Its sign-off run read
+SIGNOFF OPEN, with 28 checks passed and every figure met. One item of
+``signoff/pending`` stays open as a tool row: sign-off's constrained check
 asks a crossing bound on the copy of each ``scan_en`` budget that reaches
 the other clock's flops, which is a false path (section Port budgets).
-The smallest margins left at FF in release 1.4 were hold paths between
-clock gates, and a chip-level run that times the block flat should leave
-the block its own hold margin there.
+The smallest routed margin is hold at FF, +6.4 ps on a scan shift path
+from one drive's registers to another's, so a chip-level run that times
+the block flat should leave the block its own hold margin there.
 
 The release record lists what was not run. Two assumptions of this note
 also wait for the chip, namely the bump grid and the SRAM layouts that the
 GDS leaves empty.
-

@@ -292,6 +292,26 @@ placement parasitics. Area is standard cells and macros.
      - 0 after round 6; deck clean
      - 15,953.4 cells (sign-off)
 
+   * - release 1.7: make signoff from an empty build, 14 threads (ECO at 1 thread) (record "Release 1.7")
+     - 179653d (RTL and constraints of c80931a)
+     - GDS, views, whole sign-off run (first: SIGNOFF FAIL, 27 passed, clocks failed on the stale port-skew row alone; second, after removing the row: SIGNOFF OPEN, 28 passed, constrained open on its tool row), own scripts, hand-off views
+     - +16.4 at SS (sign-off)
+     - 0
+     - +7.2 at SS, +10.3 at TT, +6.4 at FF (sign-off)
+     - 0
+     - 0 after 7 rounds; deck clean
+     - 16,190.2 cells (sign-off); port skew 32.2 ps at SS
+
+   * - release 1.6: make signoff from an empty build, 14 threads (ECO at 1 thread) (record "Release 1.6")
+     - a82d8f5 (RTL and constraints of c80931a)
+     - GDS, views, sign-off run not ended (slack passed every setup and hold item; 20 groups passed)
+     - +9.58 (ECO's view, extracted)
+     - 0
+     - +2.71 (ECO's view, extracted)
+     - 0
+     - 0 at the end
+     - detailed routing 3 h 54 min 22 s
+
    * - release 1.5, second run resumed from its global route: make signoff, 14 threads (ECO at 1 thread) (record "Release 1.5")
      - 36f8f48 (RTL, constraints and flow of c80931a)
      - GDS, views, whole sign-off run (SIGNOFF FAIL, 26 passed; fails: hold at FF and TT on input ports, port skew on 5 registers; constrained open on its tool row); own scripts after four-state not ended
