@@ -23,8 +23,8 @@ events in front of each bank.
 
 The positions in the first table come from the routed database of the run
 record "Fourth pass" (RTL of commit fc0d724, flow of a21d96e). The layers
-and slack come from the release 1.4 run (record "Release 1.4: make signoff
-from a clean checkout", commit b1a0429): ``make bus-layers`` and ``make
+and slack come from the release 1.7 run (record "Release 1.7: make signoff
+from an empty build", commit 179653d): ``make bus-layers`` and ``make
 bus-plan-slack`` as that run ran them. Its placement differs from the
 fourth pass's, so the positions are those of the earlier pass.
 
@@ -137,17 +137,14 @@ the histogram banks (median x = 151 um), so the command word makes much of
 its way east inside the queue and the selector. In the record "Third pass"
 the worst setup path of the sign-off lay inside the queue's head. In the
 fourth pass it is the selection loop (record "Fourth pass", section
-Routed-database ECO). In the release 1.4 run every segment of the
-command, return and management buses meets setup by 220.6 ps or more (the
+Routed-database ECO). In the release 1.7 run every segment of the
+command, return and management buses meets setup by 251.4 ps or more (the
 management request's east half the least), and sign-off's worst setup
-path (+21.6 ps) lies inside the command queue's head, from
-``head_onehot[8]`` to ``head_word[142]``. Every segment meets hold; the
-command bus's east half, which missed hold by 1.1 ps at FF in the release
-1.3 run (from the station's ``data_q[90]`` to the command queue's slot 3),
-reads +16.2 ps, since the hold repairs on the global route now give such
-paths between clock branches 12 ps more margin (record "Release 1.4").
-The drive credit return has the least hold slack of any segment, +13.1
-ps, and the feedthrough's north half the next, +13.9 ps.
+path (+16.4 ps) lies in the dispatch's drive state, from
+``g_drive[9].u_drive.commit_q`` to ``g_drive[3].u_drive.commit_apply``.
+Every segment meets hold; the hold repairs on the global route give paths
+between clock branches 12 ps more margin (record "Release 1.4"), and the
+command bus's east half reads +72.5 ps.
 
 Synthesis keeps 22 of the 46 management request bits, because the east
 units use only the low 8 bits of write data. It also merges each bank
@@ -168,7 +165,7 @@ Segments that end or start at an SRAM macro rest on the macro's
 typical-only Liberty, and their slack figures are estimates (marked e).
 
 .. Table written by scripts/bus_plan_rst.py from the outputs of make bus-layers and make
-   bus-plan-slack in the release 1.4 run.
+   bus-plan-slack in the release 1.7 run.
 
 .. list-table::
    :header-rows: 1
@@ -184,279 +181,276 @@ typical-only Liberty, and their slack figures are estimates (marked e).
      - Setup ps
      - Hold ps
    * - Command bus, west half
-     - 340
-     - 661
-     - 1,119
-     - 204
-     - 623
-     - 1
-     - 2,948
-     - 887.9
-     - 22.7
-   * - Command bus, east half
-     - 1,889
-     - 2,717
-     - 6,492
-     - 3,818
-     - 15,560
-     - 1,020
-     - 31,495
-     - 346.6
-     - 16.2
-   * - Command credit, east half
-     - 1
-     - 1
-     - 5
-     - 1
-     - 38
+     - 499
+     - 718
+     - 1,071
+     - 118
+     - 261
      - 0
-     - 46
-     - 960.5
-     - 23.0
+     - 2,666
+     - 776.6
+     - 23.6
+   * - Command bus, east half
+     - 2,126
+     - 2,703
+     - 7,973
+     - 4,407
+     - 17,394
+     - 558
+     - 35,161
+     - 264.6
+     - 72.5
+   * - Command credit, east half
+     - 0
+     - 5
+     - 2
+     - 18
+     - 146
+     - 0
+     - 172
+     - 859.6
+     - 67.4
    * - Command credit, west half
      - 14
-     - 16
-     - 8
+     - 17
+     - 10
      - 1
-     - 0
-     - 0
-     - 39
-     - 826.9
-     - 58.0
-   * - Return bus, east half
-     - 280
-     - 454
-     - 786
-     - 525
-     - 2,194
-     - 21
-     - 4,260
-     - 664.2
-     - 23.4
-   * - Return bus, west half
-     - 392
-     - 883
-     - 431
-     - 214
-     - 184
-     - 0
-     - 2,104
-     - 821.6
-     - 25.3
-   * - Return credit, west half
-     - 0
-     - 1
-     - 14
-     - 25
-     - 104
-     - 1
-     - 146
-     - 899.5
-     - 48.5
-   * - Return credit, east half
-     - 9
-     - 24
-     - 24
-     - 20
-     - 143
-     - 33
-     - 252
-     - 522.3
-     - 49.0
-   * - Management request, west half
-     - 143
-     - 430
-     - 776
-     - 127
-     - 298
-     - 1
-     - 1,776
-     - 841.0
-     - 31.7
-   * - Management request, east half
-     - 675
-     - 680
-     - 2,079
-     - 1,261
-     - 3,599
-     - 206
-     - 8,501
-     - 220.6
-     - 27.6
-   * - Management response, east half
-     - 1,149
-     - 1,501
-     - 1,294
-     - 1,676
-     - 7,938
-     - 274
-     - 13,832
-     - 597.4
-     - 31.5
-   * - Management response, west half
-     - 124
-     - 460
-     - 854
-     - 202
-     - 856
-     - 1
-     - 2,498
-     - 586.6
-     - 51.8
-   * - Feedthrough, north half
-     - 335
-     - 2,274
-     - 587
-     - 9,342
-     - 310
-     - 2,005
-     - 14,853
-     - 161.2
-     - 13.9
-   * - Feedthrough, south half
-     - 486
-     - 1,484
-     - 831
-     - 2,066
-     - 638
-     - 610
-     - 6,114
-     - 356.2
-     - 27.0
-   * - In-flight write, east to pairs
-     - 399
-     - 1,355
-     - 1,931
-     - 2,701
-     - 4,417
-     - 754
-     - 11,556
-     - 446.2
-     - 34.5
-   * - In-flight write, pairs to banks
-     - 1,047
-     - 1,930
-     - 4,481
-     - 965
-     - 2,371
-     - 119
-     - 10,914
-     - 552.5 e
-     - 16.9 e
-   * - In-flight read, east to banks
-     - 100
-     - 378
-     - 755
-     - 637
-     - 664
-     - 21
-     - 2,554
-     - 523.2 e
-     - 18.8 e
-   * - In-flight return, banks to east
-     - 1,529
-     - 768
-     - 3,895
-     - 2,049
-     - 6,553
-     - 353
-     - 15,146
-     - 460.5 e
-     - 239.2 e
-   * - Histogram events, east to banks
-     - 297
-     - 546
-     - 432
-     - 236
-     - 675
      - 15
-     - 2,200
-     - 595.2
-     - 15.9
-   * - Histogram read data, to station
-     - 964
-     - 1,002
-     - 788
-     - 556
-     - 4,169
-     - 5
-     - 7,484
-     - 651.3
-     - 31.5
-   * - Dispatch, buffer to pins
-     - 1,421
-     - 712
-     - 2,668
-     - 317
-     - 1,400
-     - 64
-     - 6,581
-     - 278.9
-     - 54.3
-   * - Dispatch ready, pin to buffer
-     - 11
-     - 44
-     - 7
-     - 32
-     - 114
      - 0
-     - 208
-     - 177.5
-     - 30.1
-   * - Drive completion, pins to input
-     - 750
-     - 124
-     - 1,302
-     - 149
-     - 1,600
-     - 71
-     - 3,997
-     - 169.7
-     - 22.3
-   * - Drive completion ready
-     - 3
-     - 5
-     - 11
-     - 13
-     - 109
-     - 0
-     - 141
-     - 306.2
-     - 103.3
-   * - Drive credit, pins to drives
-     - 121
-     - 76
-     - 182
-     - 44
+     - 57
+     - 857.8
+     - 9.7
+   * - Return bus, east half
+     - 250
+     - 268
+     - 543
+     - 501
+     - 2,110
+     - 102
+     - 3,774
+     - 778.8
+     - 14.5
+   * - Return bus, west half
+     - 458
+     - 972
+     - 690
+     - 192
+     - 420
+     - 1
+     - 2,733
+     - 563.1
+     - 32.2
+   * - Return credit, west half
+     - 1
+     - 4
      - 30
-     - 8
-     - 460
-     - 245.9
-     - 13.1
+     - 18
+     - 90
+     - 0
+     - 143
+     - 898.4
+     - 57.3
+   * - Return credit, east half
+     - 11
+     - 20
+     - 12
+     - 6
+     - 116
+     - 20
+     - 185
+     - 596.4
+     - 28.3
+   * - Management request, west half
+     - 161
+     - 366
+     - 600
+     - 194
+     - 779
+     - 1
+     - 2,101
+     - 788.7
+     - 34.4
+   * - Management request, east half
+     - 281
+     - 490
+     - 1,598
+     - 1,024
+     - 3,485
+     - 243
+     - 7,122
+     - 251.4
+     - 37.2
+   * - Management response, east half
+     - 818
+     - 1,350
+     - 1,492
+     - 1,669
+     - 7,684
+     - 176
+     - 13,190
+     - 620.6
+     - 33.6
+   * - Management response, west half
+     - 122
+     - 464
+     - 1,269
+     - 256
+     - 501
+     - 0
+     - 2,611
+     - 541.9
+     - 46.6
+   * - Feedthrough, north half
+     - 333
+     - 2,575
+     - 431
+     - 8,706
+     - 250
+     - 2,110
+     - 14,406
+     - 166.4
+     - 6.9
+   * - Feedthrough, south half
+     - 495
+     - 1,678
+     - 709
+     - 2,327
+     - 521
+     - 648
+     - 6,377
+     - 308.7
+     - 35.3
+   * - In-flight write, east to pairs
+     - 423
+     - 1,383
+     - 1,915
+     - 2,598
+     - 3,080
+     - 685
+     - 10,083
+     - 416.9
+     - 29.5
+   * - In-flight write, pairs to banks
+     - 1,003
+     - 1,620
+     - 4,523
+     - 1,313
+     - 2,740
+     - 218
+     - 11,417
+     - 605.2 e
+     - 14.5 e
+   * - In-flight read, east to banks
+     - 158
+     - 355
+     - 835
+     - 501
+     - 585
+     - 71
+     - 2,506
+     - 406.8 e
+     - 41.1 e
+   * - In-flight return, banks to east
+     - 1,441
+     - 788
+     - 3,479
+     - 1,919
+     - 7,473
+     - 169
+     - 15,269
+     - 477.1 e
+     - 204.6 e
+   * - Histogram events, east to banks
+     - 276
+     - 506
+     - 530
+     - 218
+     - 602
+     - 13
+     - 2,145
+     - 510.8
+     - 17.4
+   * - Histogram read data, to station
+     - 626
+     - 927
+     - 581
+     - 567
+     - 4,533
+     - 4
+     - 7,236
+     - 625.9
+     - 33.6
+   * - Dispatch, buffer to pins
+     - 1,485
+     - 765
+     - 3,581
+     - 311
+     - 2,163
+     - 75
+     - 8,380
+     - 263.4
+     - 46.1
+   * - Dispatch ready, pin to buffer
+     - 10
+     - 17
+     - 40
+     - 21
+     - 0
+     - 0
+     - 89
+     - 209.7
+     - 23.5
+   * - Drive completion, pins to input
+     - 855
+     - 147
+     - 1,211
+     - 292
+     - 1,506
+     - 52
+     - 4,062
+     - 189.0
+     - 19.8
+   * - Drive completion ready
+     - 1
+     - 1
+     - 17
+     - 29
+     - 129
+     - 1
+     - 178
+     - 298.7
+     - 126.5
+   * - Drive credit, pins to drives
+     - 194
+     - 86
+     - 246
+     - 21
+     - 32
+     - 5
+     - 584
+     - 292.6
+     - 20.7
    * - Congestion, pins to drives
-     - 494
-     - 1,113
-     - 780
-     - 691
-     - 216
-     - 25
-     - 3,320
-     - 283.0
-     - 18.0
+     - 532
+     - 1,135
+     - 927
+     - 1,123
+     - 293
+     - 43
+     - 4,052
+     - 263.6
+     - 17.2
 
 The long runs follow the layer plan. The east halves of the command bus,
 the return bus and the management response, which cross over the macros,
-have about half of their wire on M6 (53%, 48% and 56% on the worst paths'
-nets). The feedthrough's north half is 65% on M5 and 13% on M7. Segments
-that stay inside the west logic, such as the west halves, use M2 to M4 for
-most of their wire.
+have half or more of their wire on M6 (52%, 56% and 64% on the worst
+paths' nets). The feedthrough's north half is 61% on M5 and 15% on M7.
+Segments that stay inside the west logic, such as the west halves, use M2
+to M4 for most of their wire.
 
-Every segment but one meets setup and hold. The worst setup slack is
-164.2 ps on the feedthrough's north half. The command bus's east half
-misses hold by 1.1 ps at FF (above); the next worst hold slack is 7.3 ps
-at FF on the feedthrough's north half. In release 1.0 the command bus's
-west half missed hold (-2.5 ps at sign-off); here it has 12.9 ps.
-
+Every segment meets setup and hold. The worst setup slack is 166.4 ps on
+the feedthrough's north half, which also has the least hold slack, 6.9 ps
+at FF; the command credit's west half has the next, 9.7 ps at FF.
 
 Measurement
 -----------

@@ -112,7 +112,7 @@ Plan review
      - serious
      - Each macro port clock is gated by that port's enable in the wrapper.
      - Flow runs: the sign-off power and static IR checks on the workload's
-       activity (record "Release 1.4": 40.1 mW, 1.13% static drop)
+       activity (record "Release 1.7": 40.2 mW, 1.16% static drop)
    * - 10
      - The east logic could not hold its flops and logic in the area the
        first plan gave it, at about 75% before routing growth.

@@ -13,9 +13,10 @@ from the routed database and views of the third full pass (route of commit
 64d4f79, ECO of commit 53d1457); the floorplan, the pin placement and the
 grid scripts that set them have the same outcome since (the release run's
 floorplan check passes on the same outline, macros and pins). Timing,
-clock, IR-drop and sign-off figures come from the release 1.4 run (commit
-b1a0429, ``make signoff`` on a clean checkout, run record "Release 1.4:
-make signoff from a clean checkout"), which ended SIGNOFF PASS.
+clock, IR-drop and sign-off figures come from the release 1.7 run (commit
+179653d, ``make signoff`` from an empty build, run record "Release 1.7:
+make signoff from an empty build"), which ended SIGNOFF OPEN, open only on
+the tool row of section Open items.
 
 
 Pins
@@ -183,8 +184,8 @@ Clocks and resets
    * - ``clk``
      - 850 MHz (1,176 ps), 100 MHz in scan shift
      - Enters at mid-length and feeds a tree about 270 um each way. At SS the
-       registers see it 406.2 to 525.7 ps after the pin, mean 465.4 ps
-       (skew 119.5 ps over 16,131 registers, 99.4 ps at FF; release 1.4)
+       registers see it 348.3 to 494.4 ps after the pin, mean 421.3 ps
+       (skew 146.0 ps over 16,131 registers, 113.0 ps at FF; release 1.7)
    * - ``mgmt_clk``
      - 100 MHz, asynchronous to ``clk``
      - Clocks only the management side of the control port and scan chain 16
@@ -297,11 +298,11 @@ the hold and advance of its own output register.
 
 The budgets hold at the registers only if the port registers are clocked
 near the mean. They must stay within 5% of the period, 58.8 ps, of the
-registers' mean arrival. In the release 1.4 run sign-off finds the worst
-at 43.1 ps at SS (``u_completion.stage0_tag[8]``, late), 40.4 ps at TT and
-37.4 ps at FF, with no port register outside the window. On the project's own clock
-report the port registers lie from -32.1 to +43.1 ps at SS and from -24.9
-to +37.4 ps at FF. A chip-level timing run should still take these
+registers' mean arrival. In the release 1.7 run sign-off finds the worst
+at 32.2 ps at SS (``u_completion.stage0_drive[0]``, early), 23.0 ps at TT
+and 23.7 ps at FF, with no port register outside the window. On the
+project's own clock report the port registers lie from -32.2 to +23.1 ps
+at SS and from -18.9 to +23.7 ps at FF. A chip-level timing run should still take these
 registers' clock from the block's views, not from the mean.
 
 
@@ -352,8 +353,8 @@ solved again.
 
 The IR-drop limit is 3% of 0.7 V on each rail (21 mV), and the block takes
 all of it, measured from its own supply pins. The drop in the chip's bumps
-and package adds to it. In the release 1.4 run the static drop was 1.13%
-(7.9 mV, on VDD; 0.99% on VSS) at 40.1 mW for the block.
+and package adds to it. In the release 1.7 run the static drop was 1.16%
+(8.1 mV, on VDD; 1.11% on VSS) at 40.2 mW for the block.
 
 
 Abstract
@@ -383,7 +384,7 @@ shifted data, and a chain of odd length shows its input inverted at
 ``scan_out``. Each chain runs out and back along a band of the strip, so
 both of its ends lie within about 41 um of its ports on the west edge.
 
-.. list-table:: Chains in the release 1.4 netlist (the same as in releases 1.2 and 1.3)
+.. list-table:: Chains in the release 1.7 netlist
    :header-rows: 1
 
    * - Chain
@@ -396,48 +397,48 @@ both of its ends lie within about 41 um of its ports on the west edge.
      - inverted
    * - 1
      - ``clk``
-     - 1,008
-     - true
-   * - 2
-     - ``clk``
      - 1,007
      - inverted
+   * - 2
+     - ``clk``
+     - 1,008
+     - true
    * - 3
      - ``clk``
-     - 1,010
-     - true
+     - 1,009
+     - inverted
    * - 4
      - ``clk``
-     - 1,005
+     - 1,009
      - inverted
    * - 5
      - ``clk``
-     - 1,010
+     - 1,006
      - true
    * - 6
      - ``clk``
-     - 1,008
+     - 1,010
      - true
    * - 7
      - ``clk``
-     - 1,010
-     - true
+     - 1,009
+     - inverted
    * - 8
+     - ``clk``
+     - 1,004
+     - true
+   * - 9
+     - ``clk``
+     - 1,011
+     - inverted
+   * - 10
      - ``clk``
      - 1,005
      - inverted
-   * - 9
-     - ``clk``
-     - 1,010
-     - true
-   * - 10
-     - ``clk``
-     - 1,008
-     - true
    * - 11
      - ``clk``
-     - 1,008
-     - true
+     - 1,011
+     - inverted
    * - 12
      - ``clk``
      - 1,007

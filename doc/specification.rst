@@ -683,8 +683,8 @@ to 50 registers on one feedthrough leaf, whose clock slew failed. At the
 end of the tree step both moves are made once more on a global route of
 the finished tree, each gate's move timed on a new global route, since the
 feedthrough's gated subtrees read 40 to 55 ps later on a global route than
-on placement estimates (record "Release 1.3"). The release 1.4 run held
-every port register within 43.1 ps of the mean at SS.
+on placement estimates (record "Release 1.3"). The release 1.7 run held
+every port register within 32.2 ps of the mean at SS.
 
 Once the gates are balanced and the scan chains stitched, every leaf net of
 the tree whose loads span more than 30 um (half perimeter) is split at the
@@ -845,7 +845,8 @@ must lie within the port window of the mean. Each leg's own order would
 start a chain on its first piece's latest leaf, which put release 1.5's
 chain ends behind two late ingress clock gates, up to 77.7 ps after the
 mean. The synthesis of the current RTL has 16,197 scan flops, so a ``clk``
-chain holds 999 to 1,015 flops and the ``mgmt_clk`` chain 68.
+chain holds about 1,000 flops (1,001 to 1,017 in release 1.7) and the
+``mgmt_clk`` chain 68.
 
 ``scan_mode`` reaches every clock gate's test enable and the reset bypasses
 (188 loads). The flow holds it by case analysis, so repair leaves its nets
