@@ -165,8 +165,13 @@ views::
 
 Its make redid the GDS merge from the same ``6_final.def`` (03:07), after
 the second sign-off run's drc and lvs groups had ended on the merge of
-``make signoff``. Whether the new file equals the one that sign-off read
-was not checked; the hand-off GDS is the new one.
+``make signoff``. ``signoff run signoff/mikkeli_fde.toml --only drc,lvs -j 12
+--out build/signoff-gds`` then judged the new file, which is the hand-off
+GDS (03:16 to about 03:35, beside CI's check on a clean clone)::
+
+    PASS  lvs          7 of 7 items passed, 225 s
+    PASS  drc          3 of 3 items passed, 524 s
+    SIGNOFF PARTIAL mikkeli_fde (not signed off): 2 passed; not run: ...
 
 Layout picture of the final database (``6_final.odb`` written as DEF by
 ``scripts/write_def.tcl`` and drawn by ``scripts/layout_picture.py``
@@ -191,8 +196,8 @@ So both ``crossings/shift`` rows stay.
 Not run
 -------
 
-- A check of the re-merged GDS against the first, byte for byte or by
-  XOR.
+- A comparison of the re-merged GDS with the first, byte for byte or by
+  XOR (sign-off's drc and lvs passed on both).
 - A run with ``GRT_REREAD_SDC = 1``.
 - Why the global route's first hold repair put in far fewer buffers than
   release 1.6's.
